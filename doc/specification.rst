@@ -1,0 +1,606 @@
+=====================================
+Frogmouth-OPU cluster specification
+=====================================
+
+The Frogmouth-OPU cluster clips the gradients of one tensor at a time by their global norm and applies a
+bias-corrected adaptive-moment update with decoupled weight decay to the tensor's master weights. One cluster
+serves one HBM stack of a training accelerator. It is built in ASAP7 for a 900 MHz core clock as two hardened
+levels: the top ``opu_cluster`` holds eight placements of the partition ``opu_part``, the norm unit, the weight
+amax history memory and the test access port.
+
+This document is the reference for the design, the reference model (``model/``) and the testbench. What is
+seen at the ports and registers of both levels is collected in *Frogmouth-OPU interface*.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES``
+     - 1
+     - lanes per partition (1 or 2 are legal; 1 is built, see *Sizing*)
+   * - ``PARTS``
+     - 8
+     - partitions in the cluster
+   * - T
+     - 512
+     - steps per tile; one state word per lane and step
+   * - L
+     - 41
+     - steps from the read of a state word to its write-back (odd)
+   * - core clock ``clk``
+     - 1.111 ns
+     - 900 MHz; 10 ns while scan shifts
+   * - test clock ``tck``
+     - 20 ns
+     - 50 MHz, asynchronous to ``clk``
+
+Number formats
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - layout (msb first)
+     - use
+   * - E5M2 (OCP MX FP8)
+     - sign, 5 exponent bits (bias 15), 2 fraction bits
+     - gradient elements
+   * - E8M0
+     - 8 exponent bits, value 2^(code - 127); code 255 is NaN
+     - gradient block scale, weight output scale
+   * - E4M3 (OCP FP8)
+     - sign, 4 exponent bits (bias 7), 3 fraction bits; S.1111.111 is NaN, no infinity, largest 448
+     - output weights
+   * - BF16
+     - sign, 8 exponent bits, 7 fraction bits
+     - first and second moments, amax history entries
+   * - FP32
+     - IEEE 754 binary32
+     - master weight, sums and every intermediate value
+
+A state word holds one element's state: the FP32 master weight in bits 63:32, the BF16 first moment in bits 31:16
+and the BF16 second moment in bits 15:0.
+
+Data flow
+=========
+
+A tensor is processed in three phases.
+
+1. Pass 1. The fabric streams the tensor's gradients. Every lane decodes one element a cycle, adds its square to
+   an FP32 sum and tracks the largest magnitude. After the last pass-1 beat each partition sends a partial beat
+   with its sum of squares and its gradient amax to the top.
+2. Clip coefficient. The top adds the eight partial sums, takes the square root, divides the clip threshold by it
+   and clamps the result to at most 1. It reads the tensor's amax history to form the E4M3 output scale and sends
+   a coefficient beat to every partition. Each partition acknowledges once every lane holds the coefficient.
+3. Pass 2. The fabric streams the gradients again, together with the state words. Each lane clips the gradient,
+   updates both moments and the master weight, and emits the E4M3 weight. After the tensor's last write-back each
+   partition reports the amax of its updated weights in a weight amax beat. The top reduces the eight values and
+   shifts the result into the tensor's history row.
+
+Elements are interleaved over partitions and lanes by element index. Element e of a tensor travels in fabric
+beat e / (8 LANES), in slice p = (e / LANES) mod 8, lane slot l = e mod LANES. A block of 32 elements therefore
+spans 32 / (8 LANES) consecutive beats, and every beat carries one block scale. The fabric pads every tensor to
+whole tiles (T elements per lane per partition, 4096 elements per tile at one lane) and marks the padded
+elements.
+
+Beats
+=====
+
+Partition beat
+--------------
+
+A partition beat is 160 bits: a 16-bit header in bits 15:0 and a 144-bit payload in bits 159:16. On step beats
+and data beats the payload holds two 72-bit lane slots, slot 0 in bits 87:16 and slot 1 in bits 159:88. At one
+lane slot 1 is unused; the top drives it with zeros and a partition ignores it on input and drives zeros on output.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - kind
+     - see the kind table
+   * - 3
+     - last
+     - inward pass 1 and pass 2: last beat of the pass. Outward data: the write-back of the step is that of
+       its tensor's last pass-2 beat. Otherwise 0.
+   * - 11:4
+     - scale
+     - inward pass 1 and pass 2: the E8M0 block scale of the beat's elements. Outward data: the E8M0 output
+       scale of the tensor whose weights the beat carries (0 when it carries none). Config: bit 4 is the page.
+       Otherwise 0.
+   * - 13:12
+     - mark
+     - inward pass 1 and pass 2: bit 12 + l set marks slot l's element as padding. Outward data: bit 12 + l
+       set marks slot l's weight byte as valid (a pass-2 element that is not padding).
+   * - 15:14
+     - empty
+     - outward data: bit 14 + l set marks slot l's drained word as empty (it is then zero). Otherwise 0.
+
+.. list-table:: Kinds
+   :header-rows: 1
+
+   * - code
+     - inward (``in_data``, ``fab_in_data``)
+     - outward (``out_data``, ``fab_out_data``)
+   * - 0
+     - idle (a step)
+     - data
+   * - 1
+     - configuration
+     - partial
+   * - 2
+     - pass 1 (a step)
+     - acknowledge
+   * - 3
+     - pass 2 (a step)
+     - weight amax
+   * - 4
+     - coefficient (only from the top to a partition)
+     - reserved
+   * - 5 to 7
+     - reserved, ignored and consumed without effect
+     - reserved
+
+.. list-table:: Lane slot
+   :header-rows: 1
+
+   * - bits of the slot
+     - inward step beat
+     - outward data beat
+   * - 7:0
+     - E5M2 gradient (pass 1 and pass 2; ignored on idle beats)
+     - E4M3 weight, zero when not valid
+   * - 71:8
+     - fill state word (see *State memory schedule*)
+     - drained state word, zero when empty
+
+.. list-table:: Payloads of the other beats (bit numbers within the 144-bit payload)
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - configuration, page 0
+     - 31:0, 63:32, 95:64, 127:96, 133:128
+     - learning rate, beta1, beta2, epsilon (FP32), tensor number
+   * - configuration, page 1
+     - 31:0, 63:32, 95:64, 127:96
+     - weight decay, bias correction 1, bias correction 2, clip threshold (FP32)
+   * - coefficient
+     - 31:0, 39:32, 40, 46:41
+     - clip coefficient (FP32), output scale (E8M0), skip, tensor number
+   * - partial
+     - 31:0, 63:32
+     - sum of squares (FP32), gradient amax (FP32, a magnitude)
+   * - acknowledge
+     - 5:0
+     - tensor number
+   * - weight amax
+     - 31:0, 37:32
+     - weight amax (FP32, a magnitude), tensor number
+
+Unused payload and header bits are zero on output and ignored on input.
+
+Fabric beat
+-----------
+
+A fabric beat is 1,280 bits, eight partition beats side by side: slice p (bits 160p + 159 to 160p) belongs to
+partition p. Every slice of a fabric beat has the same kind. On ``fab_in`` the kinds are idle, configuration,
+pass 1 and pass 2. On ``fab_out`` the only kind is data. Coefficient, partial, acknowledge and weight amax beats
+never appear on the fabric ports.
+
+Tensor stream
+-------------
+
+The fabric sends each tensor as two configuration beats (page 0, then page 1), its pass 1, then its pass 2.
+Pass 1 and pass 2 are each a whole number of tiles and carry the same elements in the same order. The last beat
+of each pass has the last flag. Between the passes the top accepts no beat until the coefficient is acknowledged
+(see *Flow control*). The next tensor's configuration may follow the previous tensor's last pass-2 beat at once.
+A stream ends with one tile of idle beats, which drains the last tile and writes back the last elements. The
+configuration of slice 0 gives the top its clip threshold and tensor number; slice p gives partition p its
+scalars. Every slice of a configuration beat normally carries the same values.
+
+A beat sequence that breaks these rules (a pass that is not whole tiles, a pass-2 beat without a coefficient,
+an unknown kind) gives undefined weights but never stalls the cluster. Reserved kinds are consumed as no-ops.
+
+Steps and tiles
+===============
+
+A step is the consumption of one pass-1, pass-2 or idle beat by a partition. Configuration and coefficient beats
+are not steps. Each partition counts steps from reset. Tile k is steps kT to kT + T - 1 whatever the beats' kinds,
+and word w of tile k is processed at step kT + w. A tile whose steps are pass-2 beats is a pass-2 tile. All
+partitions consume the same step sequence, so they hold the same step count.
+
+The pass-2 pipeline, the write-back, the drain and the fill advance by exactly one at each step and never between
+steps. The norm lanes, the partial-sum reduction, the norm unit and the control beats run on clock cycles.
+
+Every step makes exactly one outward data beat, in step order. The data beat of step s carries:
+
+- in each slot, the E4M3 weight of the element written back at step s (the element of step s - L), valid when
+  that element was a pass-2 element and not padding;
+- in each slot, the drained word of step s: word w of tile k - 1 for s = kT + w, empty when tile k - 1 was not a
+  pass-2 tile or does not exist (k = 0);
+- the last flag when the write-back is that of its tensor's last pass-2 beat, and that tensor's output scale when
+  any slot's weight is valid.
+
+State memory schedule
+=====================
+
+Each partition has four single-port memories of 256 words of 64 bits per lane (``fakeram_256x64`` at one lane),
+organised as two pairs, pair 0 (banks 0 and 1) and pair 1 (banks 2 and 3). Tile k is active in pair k mod 2.
+Word w of a tile lives in bank w mod 2 of its pair at address w / 2. Each lane owns bits 64l + 63 to 64l of every
+memory word.
+
+.. list-table:: Accesses of step kT + j, 0 <= j < T
+   :header-rows: 1
+
+   * - access
+     - word
+     - pair, bank
+   * - read for update
+     - word j of tile k
+     - active pair k mod 2, bank j mod 2
+   * - write-back
+     - word j - L of tile k (j >= L), or word T - L + j of tile k - 1 (j < L)
+     - the pair of that tile, bank (j + 1) mod 2
+   * - drain read
+     - word j of tile k - 1
+     - inactive pair (k + 1) mod 2, bank j mod 2
+   * - fill write
+     - word j - L of tile k + 1 (j >= L), or word T - L + j of tile k (j < L)
+     - the pair of that tile, bank (j + 1) mod 2
+
+Because L is odd and T even, each memory sees exactly one access a step. The write-back of a tile's last L words
+happens in the next tile's first L steps, before the drain reads them, and the fill of the next tile never meets
+a write-back. At full rate every memory is accessed every cycle.
+
+The fill word of a step is the state word in that step beat's slot. For the fabric this means that the state word
+of the element processed at step s travels in the beat of step s - T + L, the E4M3 weight of that element leaves
+in the data beat of step s + L, and its updated state word in the data beat of step s + T. The state words that
+the first tile after reset would need are never filled, so the first tile after reset must not be a pass-2 tile.
+
+A read's data is captured in the cycle after the read, whatever happens on the ports after it. Memory contents
+are not reset. A write-back is made for every step, also in pass-1 and idle tiles, where it writes back the word
+that was read. In the first L steps after reset there is no element to write back, and whether the memory is
+written in those steps is free (the words concerned are filled before they are read).
+
+Arithmetic
+==========
+
+Rounding and special values
+---------------------------
+
+Every FP32 operation rounds to nearest, ties to even, as if the exponent range were unbounded, and then:
+
+- a rounded result whose magnitude is below 2^-126 becomes zero of the same sign (flush to zero);
+- a rounded result above the largest finite value becomes infinity of the same sign;
+- a subnormal operand is read as zero of the same sign;
+- any NaN result is the quiet NaN 0x7FC00000, whatever the operands' payloads.
+
+Addition follows IEEE 754 otherwise: x + (-x) = +0, (-0) + (-0) = -0, infinity minus infinity is NaN.
+Multiplication gives the exclusive OR of the signs, and zero times infinity is NaN. A comparison of magnitudes
+compares bits 30:0 as unsigned integers.
+
+Decode
+------
+
+A gradient element g of E5M2 code c under block scale code s is, as FP32:
+
+- NaN when s = 255 or c encodes NaN (exponent 31, fraction not zero);
+- infinity of the code's sign when c encodes infinity (exponent 31, fraction 0);
+- otherwise the exact value of c times 2^(s - 127), rounded and flushed as above (the value has at most three
+  significant bits, so only the range limits apply).
+
+Padded elements are not elements: they add nothing to a sum or an amax and are not updated.
+
+Pass 1 (norm lane)
+------------------
+
+Each lane keeps two FP32 partial sums, S0 and S1, and an amax A, all +0 at the start of a tensor's pass 1. The
+n-th non-padded element of the lane's pass 1 (n counted from 0) adds q = g * g to S(n mod 2): S = S + q. The sum
+is chosen by the element's index, never by the clock cycle, so gaps in the input stream change nothing. A = max(A,
+\|g\|), where a NaN element makes A the quiet NaN for the rest of the pass.
+
+After the last pass-1 element the lane total is S0 + S1. The partition's partial sum is the lane total at one
+lane, and (lane 0 total) + (lane 1 total) at two lanes. The partition's gradient amax is the largest lane amax
+(NaN if any is NaN).
+
+Clip coefficient (norm unit)
+----------------------------
+
+With P0 to P7 the partitions' partial sums, the tensor's square sum is
+
+    S = ((P0 + P1) + (P2 + P3)) + ((P4 + P5) + (P6 + P7))
+
+and its gradient amax A is the largest partition amax (NaN if any is NaN). Then:
+
+- skip = 1 when A is NaN or infinity (a non-finite gradient). The coefficient is then +0.
+- Otherwise N = sqrt(S), correctly rounded (square root of +0 is +0, of +infinity is +infinity), and the
+  coefficient C is 1.0 when N <= thr and the correctly rounded quotient thr / N otherwise, where thr is the clip
+  threshold. A square sum that overflowed to infinity from finite elements gives N = infinity and C = +0.
+
+The clip threshold must be a positive finite FP32 value; for other values the coefficient is whatever the rules
+above give.
+
+Output scale
+------------
+
+Each tensor number 0 to 63 owns a history of the 16 most recent weight amax values, as BF16. The history entry
+made from an FP32 weight amax a is a with its low 16 bits cut off, plus one unit in the last place of BF16 when
+those bits were not zero (rounding the magnitude up; an infinite a stays infinite). A NaN weight amax is stored
+as infinity.
+
+The output scale is 2^k, sent as the E8M0 code k + 127. With M the largest of the tensor's 16 entries:
+
+- k = 0 when the history is empty (the row has not been written since reset) or M is zero (subnormal entries
+  count as zero);
+- k = 127 when M is infinity;
+- otherwise, with M = 1.f x 2^E, k = E - 8 when 1.f <= 1.75 and E - 7 otherwise, so that M / 2^k <= 448, clamped
+  to -127 .. 127.
+
+A row that is written for the first time after reset holds the new entry and fifteen zero entries.
+
+Pass 2 (update lane)
+--------------------
+
+With g the decoded gradient, the state word's w, m and v (the BF16 moments widened exactly to FP32), the
+coefficient C and the tensor's scalars, each non-padded pass-2 element is updated as follows, each operation
+rounded as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operation
+   * - clip
+     - gc = g * C
+   * - first moment
+     - m1 = (beta1 * m) + ((1 - beta1) * gc); m' = BF16(m1)
+   * - second moment
+     - v1 = (beta2 * v) + ((1 - beta2) * (gc * gc)); v' = BF16(v1)
+   * - bias correction
+     - mh = m' * bc1; vh = v' * bc2, where m' and v' are the stored BF16 values widened to FP32
+   * - step size
+     - r = rsqrt(vh + eps); u = mh * r
+   * - weight
+     - w' = w - (lr * (u + (wd * w)))
+   * - output
+     - the E4M3 code of w' * 2^-k, where 2^k is the tensor's output scale
+
+The values (1 - beta1) and (1 - beta2) are formed once per configuration, each by one FP32 subtraction. The
+state word written back is {w', m', v'}. When the coefficient beat had skip set, every element of the tensor is
+written back unchanged (w' = w, m' = m, v' = v), and its output byte is formed from w. Padded elements are
+written back unchanged and give no output byte.
+
+BF16(x) rounds FP32 x to BF16 to nearest, ties to even; a NaN becomes 0x7FC0, and a result beyond the BF16
+range becomes infinity.
+
+The E4M3 code of y = w' * 2^-k (an exact change of exponent, flushed below 2^-126 and overflowing to infinity by
+the rules above) is y rounded to nearest, ties to even, to E4M3 with its subnormals (smallest 2^-9), then
+saturated to +-448; a NaN y gives 0x7F or 0xFF by its sign bit, which is that of w' (the change of exponent
+keeps a NaN's sign). A y whose magnitude rounds to zero gives a zero of
+y's sign.
+
+The weight amax of a partition is the largest \|w'\| over the tensor's non-padded elements in its lanes, NaN
+values left out, +0 when there are none. It is a comparison of magnitudes, so a subnormal weight (possible only
+in a skipped tensor) counts by its bits. A skipped tensor's weight amax is that of its unchanged weights.
+
+Reciprocal square root
+----------------------
+
+rsqrt(x) is computed by a table and two Newton steps in fixed point. Every ``>>`` below truncates.
+
+- x NaN, or x negative and not zero: NaN. x zero (either sign): +infinity. x = +infinity: +0.
+- Otherwise x = m x 2^(e - 23) with m the 24-bit significand (2^23 <= m < 2^24). When e is even, Y = m and
+  E = e; when e is odd, Y = 2m and E = e - 1. Y is read as a number with 23 fraction bits in [1, 4).
+- Table: i = Y >> 19 (16 <= i <= 63), R0 = round(1024 / sqrt((i + 0.5) / 16)), where round takes the nearest
+  integer (no table value lies at a half).
+- First step: A1 = R0 * R0; B1 = (Y * A1) >> 27; C1 = 3 * 2^16 - B1; R1 = (R0 * C1) >> 11.
+- Second step: A2 = (R1 * R1) >> 8; B2 = (Y * A2) >> 21; C2 = 3 * 2^26 - B2; R2 = (R1 * C2) >> 17.
+- R2 is the root with 26 fraction bits. The result is R2 * 2^-26 * 2^(-E / 2), with its significand cut to 24
+  bits (rounding toward zero).
+
+The table and the widths are fixed by these formulas. The model evaluates them with Python integers.
+
+Partition operation
+===================
+
+Ingress
+-------
+
+``in_data`` enters an input register and a one-beat skid buffer. ``in_ready`` is a register output: it is high
+while the skid buffer is empty and the partition is out of reset. A configuration beat writes one page of the
+configuration bank that the next tensor will use. A coefficient beat loads the coefficient, skip flag and output
+scale into every lane and makes the partition send an acknowledge beat. A step beat is consumed when the egress
+has room for its data beat, counting data beats in flight.
+
+Per-tensor scalars are double-buffered in two banks. Configuration beats write the bank that the next tensor
+will use. The first pass-1 beat after a configuration beat starts a tensor: that bank becomes the tensor's bank,
+and later configuration beats write the other one. Each element carries its tensor's bank down the update
+pipeline, so the last L elements of a tensor, written back during the next tensor's pass 1, use their own
+scalars. The coefficient, skip flag and output scale are held per bank in the same way.
+
+Egress
+------
+
+Outward beats leave through an output register. Partial, acknowledge and weight amax beats are sent ahead of
+queued data beats and never wait for a data beat. The partition keeps to valid/ready on both ports and works
+under any ``out_ready``; the top holds ``out_ready`` high outside reset.
+
+Partial, acknowledge and weight amax beats
+------------------------------------------
+
+The partial beat is sent when the reduction of the last pass-1 elements is complete. The acknowledge beat is sent
+when every lane holds the coefficient. The weight amax beat is sent after the write-back of the tensor's last
+element, which happens L steps after its pass-2 beat, in the next tensor's pass 1 or in the closing idle tile. It
+carries the tensor number, so the top never confuses two tensors.
+
+Memory test
+-----------
+
+``bist_mode`` high hands the four memories to the partition's memory test engine and holds ``in_ready`` low. A
+rising ``bist_start`` (sampled by ``clk``) starts March C- on every memory at once, one access a cycle:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with 0 the all-zeros word and 1 the all-ones word. ``bist_done`` rises when the march ends and stays high until
+``bist_mode`` falls or a new start. ``bist_fail`` is high with ``bist_done`` when any read differed. Lowering
+``bist_mode`` aborts a run and clears both outputs. The contents of the memories are lost.
+
+Top operation
+=============
+
+Forwarding and flow control
+---------------------------
+
+``fab_in`` enters an input register and a one-beat skid buffer, like a partition's. Beats are forwarded to all
+eight partitions together, in order. The top never back-pressures a partition: it holds every ``out_ready`` high
+outside reset. Instead it keeps a credit count of free entries in the per-partition egress buffers. A step beat
+is accepted at ``fab_in`` only while every egress buffer has room for the data beats of all step beats accepted
+and not yet sent on ``fab_out``, the beats in the input register and skid buffer included. An accepted step beat
+can therefore always be forwarded at once, whatever ``fab_out_ready`` does. ``fab_in_ready`` is a register
+output.
+
+A ``fab_out`` beat is sent when every egress buffer holds a data beat; slice p is partition p's beat.
+
+Coefficient and latency
+-----------------------
+
+After the handshake of the last pass-1 beat (last flag set), ``fab_in_ready`` stays low until every partition has
+acknowledged the tensor's coefficient, so no pass-2 beat is accepted before the coefficient, and none reaches a
+partition ahead of it. The top sends the coefficient beat to every partition as soon as the norm unit and the
+output scale are ready, ahead of any other beat.
+
+The latency from the handshake of the last pass-1 beat at ``fab_in`` to the coefficient in every lane is at most
+60 cycles, whatever ``fab_out_ready`` does. The testbench measures it from that handshake to the handshake of the
+first pass-2 beat, with the pass-2 beat held valid and ``fab_out_ready`` high, which bounds the latency from
+above. An assertion in the top checks, in every run, that all acknowledges arrive within 60 cycles of that
+handshake.
+
+.. list-table:: Norm-to-clip latency, planned cycles
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - top input register, partition input register
+     - 2
+   * - decode, square and last accumulation
+     - 4
+   * - reduction of the partial sums
+     - 4
+   * - partial beat out of the partition and into the top
+     - 2
+   * - adder tree (three levels of two cycles)
+     - 6
+   * - square root
+     - 9
+   * - divide and clamp
+     - 10
+   * - coefficient beat to every partition and into the lanes
+     - 3
+   * - planned latency
+     - 40
+   * - acknowledge to the top, ``fab_in_ready`` raised, first pass-2 handshake
+     - 4
+   * - measured figure, planned
+     - 44
+
+Weight amax history
+-------------------
+
+The history lives in one 64 x 256 memory (``fakeram7_64x256``), row t for tensor t, entry j in bits 16j + 15 to
+16j (entry 0 the newest). A valid bit per row, in flip-flops cleared by ``rst_n``, tells whether the row has
+been written since reset. When all eight weight amax beats of a tensor have arrived, the top takes their largest
+value (NaN values left out) and shifts its history entry into the row: the row is read, shifted by one entry and
+written back, or written as the new entry and fifteen zeros when the row is not valid. The output scale for a
+tensor's coefficient is formed from its row after every weight amax beat that arrived before the tensor's last
+pass-1 beat was accepted. A tensor's weight amax beats always arrive during the next tensor's pass 1, which is at
+least one tile long, so the next use of any row sees the update. When an update and a scale read want the memory
+in the same cycle, the update goes first.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. Each level registers it once at its boundary, and the top drives every
+partition's ``rst_n`` from its registered copy. Every clock gate is open while reset is asserted. Holding
+``rst_n`` low for 2 cycles of ``clk`` resets every register of the core domain. While in reset and until the
+first rising edge of ``clk`` after the registered reset is released, every ``in_ready``, ``out_ready``,
+``fab_in_ready`` and valid output is low, so no port accepts or offers a transfer while the logic behind it is in
+reset.
+
+A core reset in mid-traffic discards every beat in flight, clears the step count, the tensor state, the
+configuration and coefficient banks, the egress buffers and credits, the norm unit and the history valid bits.
+Memory contents survive. The first tile after the reset has no predecessor, so its data beats drain empty words.
+The TAP and its registers are not affected. A memory test in progress is aborted, and its status reads not done.
+
+``trst_n`` is asynchronous and active low and resets the TAP alone: the TAP goes to Test-Logic-Reset, the
+instruction becomes IDCODE and the test control register clears, which ends any memory test (the memories return
+to the mission path at once). The core domain and its traffic are not affected.
+
+Test access port and memory test
+================================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (captures 0001).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x0F0A1001
+   * - BIST_CONTROL
+     - 0010
+     - 1 bit: run. Written at Update-DR, read back at Capture-DR
+   * - BIST_STATUS
+     - 0011
+     - 10 bits, read only: done (bit 0), top memory fail (bit 1), partition p fail (bit 2 + p)
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+The run bit crosses into ``clk`` through a two-stage synchronizer. Its rising edge makes the memory test
+controller raise ``bist_mode`` to every partition and its own history memory, pulse ``bist_start`` one cycle
+later, run March C- on the history memory, and wait for every partition's ``bist_done``. While ``bist_mode`` is
+high, ``fab_in_ready`` is low. Status crosses back into ``tck`` through two-stage synchronizers. Clearing run
+lowers ``bist_mode`` and clears the status. Mission traffic must be stopped while a memory test runs, and a core reset follows it, because the memories' contents are lost.
+
+Mode ``func`` relies on ``trst_n`` held low by the chip in mission mode, so ``bist_mode`` never leaves 0; a
+testbench assertion checks it.
+
+Clocks, clock gating and scan
+=============================
+
+``clk`` is the only functional clock. ``tck`` clocks only the TAP and the synchronizer stages that receive from
+the core domain. The scan shift clock arrives on ``clk``; the chip's test controller selects it outside the
+cluster.
+
+Clock gates (``opu_clock_gate``, an integrated clock gate whose test enable is ``scan_en``) are enabled from
+occupancy and from the step advance, never from the pass. The update pipeline advances on the step signal,
+which is a register output buffered to its loads. The top's wide fabric registers are written through clock-gated
+banks, because ASAP7 has no flip-flop with an enable.
+
+Flip-flops of the core domain use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
+Every ``tck`` flip-flop keeps its asynchronous reset and stays out of the scan chains. Each partition has eight
+chains, and at the top chain i runs from ``scan_in[i]`` through the top's own segment and then partitions 0 to 7,
+with a lockup latch at each partition boundary. No chain or segment ends on a synchronizer's first stage.
+
+Modes ``func``, ``shift``, ``capture`` and ``bist`` hold ``test_mode``, ``scan_en`` and ``bist_mode`` at (0, 0,
+0), (1, 1, 0), (1, 0, 0) and (0, 0, 1).
+
+Sizing
+======
+
+The area and outline of each level are derived in *Frogmouth-OPU floorplan and power*, with the cell counts of
+the first synthesis in the run records.
