@@ -1,0 +1,44 @@
+include = "signoff/opu_part.limits.toml"
+design = "designs/opu_part.json"
+patience = 4
+
+[files]
+synth = "build/opu_part/1_synth.v"
+odb = "build/opu_part/final.odb"
+gds = "build/opu_part/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/opu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/opu_part.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/opu_part.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/opu_part.sdc"]
+
+# stream ports: the plan gives the partition 40% of the period, 60% outside
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.667]
+
+# scan ports are declared in the RTL and only the scan netlist loads them
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports and ties scan_out low"
