@@ -165,7 +165,8 @@ module opu_fp32_add (
   logic [26:0] stage_smaller;
   logic [24:0] stage_near_difference;
   logic [7:0]  stage_exponent;
-  logic        stage_sign;
+  logic        stage_near_sign;
+  logic        stage_far_sign;
   logic        stage_zero_sign;
   logic        stage_nan;
   logic        stage_infinity;
@@ -178,7 +179,8 @@ module opu_fp32_add (
     stage_smaller <= smaller_aligned;
     stage_near_difference <= near_difference;
     stage_exponent <= bigger_exponent;
-    stage_sign <= near ? near_sign : bigger_sign;
+    stage_near_sign <= near_sign;
+    stage_far_sign <= bigger_sign;
     stage_zero_sign <= a[31] & b[31];
     stage_nan <= a_nan || b_nan || (a_special && b_special && subtract);
     stage_infinity <= a_special || b_special;
@@ -320,13 +322,13 @@ module opu_fp32_add (
     end else if (result_zero) begin
       result = {stage_zero_sign, 31'd0};
     end else if (stage_near) begin
-      result = near_flush ? {stage_sign, 31'd0} : {stage_sign, near_exponent_sum[7:0], near_fraction};
+      result = near_flush ? {stage_near_sign, 31'd0} : {stage_near_sign, near_exponent_sum[7:0], near_fraction};
     end else if (far_flush) begin
-      result = {stage_sign, 31'd0};
+      result = {stage_far_sign, 31'd0};
     end else if (far_overflow) begin
-      result = {stage_sign, 8'hFF, 23'd0};
+      result = {stage_far_sign, 8'hFF, 23'd0};
     end else begin
-      result = {stage_sign, rounded[24] ? far_exponent_carry : far_exponent, rounded[22:0]};
+      result = {stage_far_sign, rounded[24] ? far_exponent_carry : far_exponent, rounded[22:0]};
     end
   end
 

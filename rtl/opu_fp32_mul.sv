@@ -1,4 +1,6 @@
-module opu_fp32_mul (
+module opu_fp32_mul #(
+  parameter int B_FRACTION = 23
+) (
   input  logic        clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -24,23 +26,26 @@ module opu_fp32_mul (
   assign sign = a[31] ^ b[31];
   assign exponent_sum = {2'b00, a[30:23]} + {2'b00, b[30:23]} - 10'd127;
 
-  // significand product in carry-save form
-  logic [47:0] product_sum;
-  logic [47:0] product_carry;
+  // significand product in carry-save form; with B_FRACTION below 23 the low fraction bits of b must be zero
+  localparam int PRODUCT_WIDTH = 25 + B_FRACTION;
+  localparam int PADDING = 23 - B_FRACTION;
+
+  logic [PRODUCT_WIDTH-1:0] product_sum;
+  logic [PRODUCT_WIDTH-1:0] product_carry;
 
   opu_carry_save_multiplier #(
     .A_WIDTH(24),
-    .B_WIDTH(24)
+    .B_WIDTH(B_FRACTION + 1)
   ) u_tree (
     .a    ({1'b1, a[22:0]}),
-    .b    ({1'b1, b[22:0]}),
+    .b    ({1'b1, b[22:23-B_FRACTION]}),
     .sum  (product_sum),
     .carry(product_carry)
   );
 
   // first stage register
-  logic [47:0] stage_sum;
-  logic [47:0] stage_carry;
+  logic [PRODUCT_WIDTH-1:0] stage_sum;
+  logic [PRODUCT_WIDTH-1:0] stage_carry;
   logic [9:0]  stage_exponent;
   logic        stage_sign;
   logic        stage_nan;
@@ -64,10 +69,12 @@ module opu_fp32_mul (
   logic        sticky;
   logic [9:0]  exponent;
   logic [9:0]  exponent_carry;
-  logic [48:0] product_total;
+  logic [PRODUCT_WIDTH:0] product_total;
+  logic [47:0]            padded_sum;
+  logic [47:0]            padded_carry;
 
   opu_prefix_adder #(
-    .WIDTH(48)
+    .WIDTH(PRODUCT_WIDTH)
   ) u_product (
     .a       (stage_sum),
     .b       (stage_carry),
@@ -75,15 +82,17 @@ module opu_fp32_mul (
     .sum     (product_total)
   );
 
-  assign product = product_total[47:0];
+  assign product = 48'(product_total[PRODUCT_WIDTH-1:0]) << PADDING;
+  assign padded_sum = 48'(stage_sum) << PADDING;
+  assign padded_carry = 48'(stage_carry) << PADDING;
 
   // low product bits zero, found from the carry-save pair so that the sticky bit does not wait for the adder
   logic [21:0] low_half_sum;
   logic [21:0] low_carry;
   logic        low_zero;
 
-  assign low_half_sum = stage_sum[21:0] ^ stage_carry[21:0];
-  assign low_carry = {stage_sum[20:0] | stage_carry[20:0], 1'b0};
+  assign low_half_sum = padded_sum[21:0] ^ padded_carry[21:0];
+  assign low_carry = {padded_sum[20:0] | padded_carry[20:0], 1'b0};
   assign low_zero = low_half_sum == low_carry;
 
   always_comb begin

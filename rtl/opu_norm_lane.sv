@@ -150,9 +150,6 @@ module opu_norm_lane (
   logic        final_add;
   logic [31:0] sum_even;
   logic [31:0] sum_odd;
-  logic        operand_parity;
-  logic        operand_bypass;
-  logic        partner_bypass;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] result;
@@ -179,12 +176,32 @@ module opu_norm_lane (
     end
   end
 
+  // operand selects are registered a cycle ahead to keep them off the accumulation loop;
   // at the pass end S0 + S1 goes through the same adder
-  assign operand_parity = result_end ? 1'b0 : square_parity;
-  assign operand_bypass = result_valid && result_parity == operand_parity;
-  assign partner_bypass = result_valid && result_parity;
-  assign operand_a = operand_bypass ? result : (operand_parity ? sum_odd : sum_even);
-  assign operand_b = result_end ? (partner_bypass ? result : sum_odd) : square_stage;
+  logic select_parity;
+  logic select_bypass;
+  logic select_partner;
+  logic select_final;
+  logic next_parity;
+
+  assign next_parity = adder_end ? 1'b0 : decode_parity;
+
+  always_ff @(posedge clk_lane) begin
+    if (!rst_n) begin
+      select_parity <= 1'b0;
+      select_bypass <= 1'b0;
+      select_partner <= 1'b0;
+      select_final <= 1'b0;
+    end else begin
+      select_parity <= next_parity;
+      select_bypass <= adder_valid && adder_parity == next_parity;
+      select_partner <= adder_valid && adder_parity;
+      select_final <= adder_end;
+    end
+  end
+
+  assign operand_a = select_bypass ? result : (select_parity ? sum_odd : sum_even);
+  assign operand_b = select_final ? (select_partner ? result : sum_odd) : square_stage;
 
   opu_fp32_add u_add (
     .clk(clk_lane),

@@ -195,7 +195,7 @@ module opu_rsqrt (
 
   assign r2_product = r2_sum_stage + r2_carry_stage;
 
-  // delay lines
+  // shift the delay lines
   always_ff @(posedge clk) begin
     reduced_line[1] <= reduced;
     seed_line[1] <= seed;

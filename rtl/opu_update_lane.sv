@@ -30,7 +30,7 @@ module opu_update_lane (
   output logic             amax_valid
 );
 
-  // Stage k holds the element that entered k advances ago; stage 40 is at the outputs and is written
+  // stage k holds the element that entered k advances ago; stage 40 is at the outputs and is written
   // back at the next advance, which makes the read-to-write-back latency 41 steps.
   localparam int LAST_STAGE = 40;
 
@@ -148,6 +148,21 @@ module opu_update_lane (
   logic [31:0] second_sum;
   logic [15:0] first_rounded;
 
+  // scalars of the element's bank, selected one step ahead of their use
+  logic [31:0] coef_stage;
+  logic [31:0] beta1_stage;
+  logic [31:0] one_minus_beta1_stage;
+  logic [31:0] beta2_stage;
+  logic [31:0] one_minus_beta2_stage;
+
+  always_ff @(posedge clk_front) begin
+    coef_stage <= cfg_coef[bank[0]];
+    beta1_stage <= cfg_beta1[bank[2]];
+    one_minus_beta1_stage <= cfg_one_minus_beta1[bank[2]];
+    beta2_stage <= cfg_beta2[bank[4]];
+    one_minus_beta2_stage <= cfg_one_minus_beta2[bank[4]];
+  end
+
   always_ff @(posedge clk_front) begin
     code_stage <= step_code;
     scale_stage <= step_scale;
@@ -167,24 +182,28 @@ module opu_update_lane (
   end
 
   // clip: gc = g * C, with g of three significant bits
-  opu_fp32_mul u_clip (
+  opu_fp32_mul #(
+    .B_FRACTION(2)
+  ) u_clip (
     .clk(clk_front),
-    .a  (cfg_coef[bank[1]]),
-    .b  ({gradient_stage[31:21], 21'd0}),
+    .a  (coef_stage),
+    .b  (gradient_stage),
     .y  (clipped)
   );
 
   // first moment
-  opu_fp32_mul u_first_decay (
+  opu_fp32_mul #(
+    .B_FRACTION(7)
+  ) u_first_decay (
     .clk(clk_front),
-    .a  (cfg_beta1[bank[3]]),
+    .a  (beta1_stage),
     .b  ({first_moment[3], 16'd0}),
     .y  (first_decay)
   );
 
   opu_fp32_mul u_first_gradient (
     .clk(clk_front),
-    .a  (cfg_one_minus_beta1[bank[3]]),
+    .a  (one_minus_beta1_stage),
     .b  (clipped),
     .y  (first_gradient)
   );
@@ -209,16 +228,18 @@ module opu_update_lane (
     .y  (clipped_square)
   );
 
-  opu_fp32_mul u_second_decay (
+  opu_fp32_mul #(
+    .B_FRACTION(7)
+  ) u_second_decay (
     .clk(clk_front),
-    .a  (cfg_beta2[bank[5]]),
+    .a  (beta2_stage),
     .b  ({second_moment[5], 16'd0}),
     .y  (second_decay)
   );
 
   opu_fp32_mul u_second_gradient (
     .clk(clk_front),
-    .a  (cfg_one_minus_beta2[bank[5]]),
+    .a  (one_minus_beta2_stage),
     .b  (clipped_square),
     .y  (second_gradient)
   );
@@ -245,6 +266,18 @@ module opu_update_lane (
     .rounded(second_rounded)
   );
 
+  logic [31:0] bc2_stage;
+  logic [31:0] eps_stage;
+  logic [31:0] bc1_stage;
+  logic [31:0] wd_stage;
+
+  always_ff @(posedge clk_middle) begin
+    bc2_stage <= cfg_bc2[bank[9]];
+    eps_stage <= cfg_eps[bank[11]];
+    bc1_stage <= cfg_bc1[bank[22]];
+    wd_stage <= cfg_wd[bank[24]];
+  end
+
   always_ff @(posedge clk_middle) begin
     weight_middle[10] <= weight_front[9];
     first_moment_middle[10] <= first_moment_out[9];
@@ -257,9 +290,11 @@ module opu_update_lane (
   end
 
   // bias correction and rsqrt(vh + eps)
-  opu_fp32_mul u_second_correct (
+  opu_fp32_mul #(
+    .B_FRACTION(7)
+  ) u_second_correct (
     .clk(clk_middle),
-    .a  (cfg_bc2[bank[10]]),
+    .a  (bc2_stage),
     .b  ({second_moment_out[10], 16'd0}),
     .y  (second_corrected)
   );
@@ -267,7 +302,7 @@ module opu_update_lane (
   opu_fp32_add u_epsilon (
     .clk(clk_middle),
     .a  (second_corrected),
-    .b  (cfg_eps[bank[12]]),
+    .b  (eps_stage),
     .y  (root_operand)
   );
 
@@ -277,9 +312,11 @@ module opu_update_lane (
     .y  (root)
   );
 
-  opu_fp32_mul u_first_correct (
+  opu_fp32_mul #(
+    .B_FRACTION(7)
+  ) u_first_correct (
     .clk(clk_middle),
-    .a  (cfg_bc1[bank[23]]),
+    .a  (bc1_stage),
     .b  ({first_moment_middle[23], 16'd0}),
     .y  (first_corrected)
   );
@@ -289,7 +326,7 @@ module opu_update_lane (
   logic [15:0] first_moment_back [26:LAST_STAGE];
   logic [15:0] second_moment_back [26:LAST_STAGE];
   logic [31:0] weight_out [34:LAST_STAGE];
-  logic [7:0]  code_out [34:LAST_STAGE];
+  logic [7:0]  code_out [35:LAST_STAGE];
   logic [31:0] step_size;
   logic [31:0] weight_decay;
   logic [31:0] direction;
@@ -297,6 +334,14 @@ module opu_update_lane (
   logic [31:0] weight_new;
   logic [31:0] weight_selected;
   logic [7:0]  weight_encoded;
+
+  logic [31:0] lr_stage;
+  logic [7:0]  out_scale_stage;
+
+  always_ff @(posedge clk_back) begin
+    lr_stage <= cfg_lr[bank[28]];
+    out_scale_stage <= cfg_out_scale[bank[33]];
+  end
 
   always_ff @(posedge clk_back) begin
     weight_back[26] <= weight_middle[25];
@@ -325,7 +370,7 @@ module opu_update_lane (
 
   opu_fp32_mul u_weight_decay (
     .clk(clk_back),
-    .a  (cfg_wd[bank[25]]),
+    .a  (wd_stage),
     .b  (weight_middle[25]),
     .y  (weight_decay)
   );
@@ -339,7 +384,7 @@ module opu_update_lane (
 
   opu_fp32_mul u_rate (
     .clk(clk_back),
-    .a  (cfg_lr[bank[29]]),
+    .a  (lr_stage),
     .b  (direction),
     .y  (weight_step)
   );
@@ -351,61 +396,64 @@ module opu_update_lane (
     .y  (weight_new)
   );
 
-  // output byte
+  // output byte, one step after the weight select
   assign weight_selected = modify[33] ? weight_new : weight_back[33];
 
   opu_e4m3_encode u_encode (
-    .value(weight_selected),
-    .scale(cfg_out_scale[bank[33]]),
+    .value(weight_out[34]),
+    .scale(out_scale_stage),
     .code (weight_encoded)
   );
 
   // weight bytes are kept at zero outside valid elements, from reset on
   always_ff @(posedge clk_back) begin
     if (!rst_n) begin
-      for (int k = 34; k <= LAST_STAGE; k++) begin
+      for (int k = 35; k <= LAST_STAGE; k++) begin
         code_out[k] <= '0;
       end
     end else begin
-      code_out[34] <= update[33] ? weight_encoded : 8'd0;
-      for (int k = 35; k <= LAST_STAGE; k++) begin
+      code_out[35] <= update[34] ? weight_encoded : 8'd0;
+      for (int k = 36; k <= LAST_STAGE; k++) begin
         code_out[k] <= code_out[k-1];
       end
     end
   end
 
-  // running weight amax, restarted after the tensor's last element
+  // running weight amax, restarted after the tensor's last element; the comparison runs against
+  // the register itself and against zero in parallel, so the restart select stays off the compare
   logic [30:0] amax;
-  logic [30:0] amax_base;
   logic [30:0] candidate;
   logic        candidate_nan;
-
   logic [31:0] amax_difference;
   logic        candidate_greater;
+  logic        candidate_wins;
 
-  assign amax_base = last[LAST_STAGE] ? 31'd0 : amax;
   assign candidate = weight_out[LAST_STAGE-1][30:0];
-  assign candidate_nan = candidate[30:23] == 8'hFF && candidate[22:0] != 23'd0;
 
-  // the carry of base - candidate is clear exactly when the candidate is the larger
+  always_ff @(posedge clk_back) begin
+    candidate_nan <= weight_out[LAST_STAGE-2][30:23] == 8'hFF && weight_out[LAST_STAGE-2][22:0] != 23'd0;
+  end
+
+  // the carry of amax - candidate is clear exactly when the candidate is the larger
   opu_prefix_adder #(
     .WIDTH(31)
   ) u_compare (
-    .a       (amax_base),
+    .a       (amax),
     .b       (~candidate),
     .carry_in(1'b1),
     .sum     (amax_difference)
   );
 
-  assign candidate_greater = !amax_difference[31];
+  assign candidate_greater = last[LAST_STAGE] ? candidate != 31'd0 : !amax_difference[31];
+  assign candidate_wins = update[LAST_STAGE-1] && !candidate_nan && candidate_greater;
 
   always_ff @(posedge clk_back) begin
     if (!rst_n) begin
       amax <= '0;
-    end else if (update[LAST_STAGE-1] && !candidate_nan && candidate_greater) begin
+    end else if (candidate_wins) begin
       amax <= candidate;
-    end else begin
-      amax <= amax_base;
+    end else if (last[LAST_STAGE]) begin
+      amax <= '0;
     end
   end
 

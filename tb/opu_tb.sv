@@ -15,6 +15,8 @@ module opu_tb;
   localparam int RESUME_LIMIT = 32;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int DRAIN_CYCLES = 96;
+  localparam int READY_RETURN_LIMIT = 64;
+  localparam real MODE_SETTLE_CYCLES = 24.0;
   localparam real TCK_HALF_NS = 10.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h0F0A1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
@@ -161,7 +163,7 @@ module opu_tb;
   bit tap_trigger_hit;
   bit memory_test_busy;
   bit ready_return_pending;
-  real ready_return_deadline_ns;
+  longint unsigned ready_return_deadline;
 
   function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
@@ -298,8 +300,9 @@ module opu_tb;
     out_valid_sample = fab_out_valid;
     out_data_sample = fab_out_data;
 
-    // a register of the core domain sees rst_n two rising edges after it is driven
-    if (cycle > 3 && !reset_driven_2) begin
+    // ready and valid are low from the first rising edge that samples rst_n low until the second one that
+    // samples it high again
+    if (cycle > 3 && !(reset_driven_1 && reset_driven_2)) begin
       if (ready_sample !== 1'b0) begin
         fail("fab_in_ready high while in reset");
       end
@@ -307,12 +310,12 @@ module opu_tb;
         fail("fab_out_valid high while in reset");
       end
     end
-    if (cycle > 3 && reset_driven_2) begin
+    if (cycle > 3 && reset_driven_1 && reset_driven_2) begin
       if ($isunknown(ready_sample) || $isunknown(out_valid_sample)) begin
         fail("fab_in_ready or fab_out_valid unknown");
       end
     end
-    if (hold_pending && reset_driven_2) begin
+    if (hold_pending && reset_driven_1 && reset_driven_2) begin
       if (!out_valid_sample) begin
         fail("fab_out_valid fell before fab_out_ready");
       end else if (out_data_sample != hold_data) begin
@@ -329,7 +332,7 @@ module opu_tb;
     if (ready_return_pending && ready_sample) begin
       ready_return_pending = 0;
     end
-    if (ready_return_pending && $realtime > ready_return_deadline_ns) begin
+    if (ready_return_pending && cycle > ready_return_deadline) begin
       ready_return_pending = 0;
       fail("fab_in_ready did not return after the memory test");
     end
@@ -384,6 +387,9 @@ module opu_tb;
 
     if (accepted) begin
       last_progress = cycle;
+      if (resume_pending) begin
+        $display("first beat after reset accepted at the rising edge %0d cycles after rst_n rose", cycle - resume_cycle);
+      end
       resume_pending = 0;
       if (data_next[2:0] == KIND_IDLE || data_next[2:0] == KIND_PASS1 || data_next[2:0] == KIND_PASS2) begin
         steps_in++;
@@ -638,6 +644,19 @@ module opu_tb;
       fail("BIST_CONTROL.run set by a scan with no shift");
     end
 
+    // Capture-IR straight to Exit1-IR, so Update-IR loads the captured 0001, which is IDCODE
+    tap_ir(IR_BYPASS);
+    tap_cycle(1, 0, unused);
+    tap_cycle(1, 0, unused);
+    tap_cycle(0, 0, unused);
+    tap_cycle(1, 0, unused);
+    tap_cycle(1, 0, unused);
+    tap_cycle(0, 0, unused);
+    tap_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after an instruction scan with no shift read %08h", captured[31:0]));
+    end
+
     // five ones reach Test-Logic-Reset from Run-Test/Idle, which selects IDCODE
     tap_ir(IR_BYPASS);
     repeat (5) tap_cycle(1, 0, unused);
@@ -683,7 +702,7 @@ module opu_tb;
     if (captured[0] !== 1'b0) begin
       fail("BIST_CONTROL.run captured 1 before it was set");
     end
-    #40.0;
+    #(MODE_SETTLE_CYCLES * period_ns);
     memory_test_busy = 1;
     tap_dr(1, 64'h1, captured);
     if (captured[0] !== 1'b1) begin
@@ -710,7 +729,7 @@ module opu_tb;
     tap_ir(IR_BIST_CONTROL);
     tap_dr(1, 64'h0, captured);
     memory_test_busy = 0;
-    ready_return_deadline_ns = $realtime + 200.0;
+    ready_return_deadline = cycle + READY_RETURN_LIMIT;
     ready_return_pending = 1;
     if (captured[0] !== 1'b1) begin
       fail("BIST_CONTROL.run lost during the memory test");
@@ -728,11 +747,11 @@ module opu_tb;
     // a second memory test, ended by trst_n
     tap_ir(IR_BIST_CONTROL);
     tap_dr(1, 64'h1, captured);
-    #40.0;
+    #(MODE_SETTLE_CYCLES * period_ns);
     memory_test_busy = 1;
     #600.0;
     tap_assert_reset(25.0);
-    ready_return_deadline_ns = $realtime + 200.0;
+    ready_return_deadline = cycle + READY_RETURN_LIMIT;
     ready_return_pending = 1;
     tap_release();
     tap_first_access();
@@ -838,7 +857,7 @@ module opu_tb;
     tap_trigger_hit = 0;
     memory_test_busy = 0;
     ready_return_pending = 0;
-    ready_return_deadline_ns = 0.0;
+    ready_return_deadline = 0;
     watchdog_ns = 0.0;
     for (int i = 0; i < META_WORDS; i++) begin
       meta[i] = '0;
@@ -852,6 +871,9 @@ module opu_tb;
     end
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    period_ns = 1.111;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     random_state = {32'h9E3779B9, seed} ^ 64'h5851F42D4C957F2D;
     for (int i = 0; i < MAX_BEATS; i++) begin
@@ -924,7 +946,7 @@ module opu_tb;
       repeat (2) tick();
       reset_drive = 1;
       repeat (4) tick();
-      ready_return_deadline_ns = $realtime + 20.0;
+      ready_return_deadline = cycle + READY_RETURN_LIMIT;
       ready_return_pending = 1;
       while (!tap_done) begin
         tick();

@@ -47,6 +47,10 @@ def fp32(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
+def value_of(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
 def bf16(value):
     bits = fp32(value)
     return ((bits + 0x7FFF + ((bits >> 16) & 1)) >> 16) & 0xFFFF
@@ -228,9 +232,14 @@ def random_scalars(rng):
         beta1 = rng.choice((rng.uniform(-0.2, 0.2), rng.uniform(1.0, 8.0)))
     if rng.random() < 0.4:
         beta2 = rng.choice((rng.uniform(-0.2, 0.2), rng.uniform(1.0, 8.0)))
-    return {"lr": fp32(10.0 ** rng.uniform(-5.0, -0.5)), "beta1": fp32(beta1), "beta2": fp32(beta2),
-            "eps": fp32(rng.choice((0.0, 10.0 ** rng.uniform(-12.0, -2.0)))),
-            "wd": fp32(rng.choice((0.0, 10.0 ** rng.uniform(-4.0, -0.3)))),
+    learning_rate = 10.0 ** rng.uniform(-5.0, -0.5)
+    weight_decay = rng.choice((0.0, 10.0 ** rng.uniform(-4.0, -0.3)))
+    # with lr * wd near 1 the weight mostly cancels, and a rounding of wd * w shows in w'
+    if rng.random() < 0.3:
+        learning_rate = rng.uniform(0.5, 2.0)
+        weight_decay = rng.uniform(0.5, 2.0)
+    return {"lr": fp32(learning_rate), "beta1": fp32(beta1), "beta2": fp32(beta2),
+            "eps": fp32(rng.choice((0.0, 10.0 ** rng.uniform(-12.0, -2.0)))), "wd": fp32(weight_decay),
             "bc1": fp32(bias_correction1), "bc2": fp32(bias_correction2)}
 
 
@@ -246,14 +255,24 @@ def varied_tensor(rng, number, thr, tiles=1, same_slices=False):
     return Tensor(number, tiles, codes, scales, states, config=slice_config(number, base, variants))
 
 
-def clip_just_below_one(tensor):
-    """Sets slice 0's threshold one unit below the tensor's norm, so that every g * C rounds with a long carry."""
+def clip_to(tensor, coefficient):
+    """Sets slice 0's threshold so that the clip coefficient has the given bits."""
     from model.opu import run as model_run
+    from model.numbers import fp32_div
     stream = Stream(random.Random(0), filler="zero")
     stream.tensor(tensor)
     norm = model_run(stream.beats()).tensors[0].norm
-    tensor.config[0]["thr"] = norm - 1
-    return tensor
+    guess = fp32(value_of(coefficient) * value_of(norm))
+    for threshold in sorted(range(guess - 8, guess + 9), key=lambda value: abs(value - guess)):
+        if fp32_div(threshold, norm) == coefficient:
+            tensor.config[0]["thr"] = threshold
+            return tensor
+    raise ValueError("no threshold gives that coefficient")
+
+
+# 0.8333333 times a gradient of fraction 1.5 rounds up through 21 ones; 0.99999994 rounds every g just below g
+LONG_CARRY_COEFFICIENT = 0x3F555555
+BELOW_ONE_COEFFICIENT = 0x3F7FFFFF
 
 
 # streams
@@ -394,7 +413,7 @@ def virus(rng):
 def backpressure(rng):
     run = Run("backpressure", "+seed=11", stall=35)
     stream = Stream(rng)
-    first = clip_just_below_one(realistic_tensor(rng, 1))
+    first = clip_to(realistic_tensor(rng, 1), LONG_CARRY_COEFFICIENT)
     second = varied_tensor(rng, 2, thr=1e4)
     stream.tensor(first)
     stream.tensor(second)
@@ -427,7 +446,7 @@ def back_to_back(rng):
         variants[p]["thr"] = fp32(0.05 if p == 0 else 50.0 + p)
     tiny = realistic_tensor(rng, 9, thr=2.0, lr=0.0)
     for e in range(TILE_ELEMENTS):
-        tiny.states[e] = state_word(fp32(rng.choice((1, -1)) * rng.uniform(1.0, 2.0) * 2.0 ** -124),
+        tiny.states[e] = state_word(fp32(rng.choice((1, -1)) * rng.uniform(1.0, 1.9) * 2.0 ** -124),
                                     bf16(rng.gauss(0, 1e-3)), bf16(abs(rng.gauss(0, 1e-5))))
     tensors = [realistic_tensor(rng, 5, thr=0.05, weight_sigma=20.0, variants=variants),
                tiny,
@@ -441,26 +460,57 @@ def back_to_back(rng):
     return run
 
 
+def bounded_state(rng):
+    """State words whose updated weight stays below 2.5 in magnitude, NaN aside, so that a planted peak sets the
+    weight amax."""
+    weight = random_fp32(rng, -30, 1)
+    moment1 = random_bf16(rng, -30, -3)
+    moment1_value = value_of(moment1 << 16)
+    moment2 = bf16(max(moment1_value * moment1_value * rng.uniform(1.0, 4.0), 2.0 ** -100))
+    choice = rng.random()
+    if choice < 0.05:
+        weight = rng.choice((0x7FC00000, 0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0xFFC00001))
+    elif choice < 0.08:
+        moment1 = rng.choice((0x7FC0, 0x0000, 0x8000, 0x0001))
+    elif choice < 0.1:
+        moment2 = rng.choice((0x7FC0, 0x0000, 0x0001, 0xBF80))
+    return state_word(weight, moment1, moment2)
+
+
+def bounded_scalars(rng, step):
+    beta1 = rng.uniform(0.8, 0.95)
+    beta2 = rng.uniform(0.99, 0.9999)
+    return {"lr": fp32(10.0 ** rng.uniform(-4.0, -2.0)), "beta1": fp32(beta1), "beta2": fp32(beta2),
+            "eps": fp32(10.0 ** rng.uniform(-10.0, -6.0)), "wd": fp32(rng.uniform(0.0, 0.1)),
+            "bc1": fp32(1.0 / (1.0 - beta1 ** step)), "bc2": fp32(1.0 / (1.0 - beta2 ** step))}
+
+
 def history(rng):
     # eighteen updates of tensor 3. The first leaves a weight amax one unit above 896 (no learning rate), whose
     # rounded-up entry sets the scale of the next sixteen tensors and leaves the history at the eighteenth.
+    # Every other weight stays small, and the data repeat every 64 beats to keep the files compressible.
     run = Run("history")
     stream = Stream(rng, filler="zero")
-    pattern_codes = realistic_codes(rng, 64)
-    pattern_states = [realistic_state(rng, 0.4) for _ in range(64)]
+    period = 64 * PARTS
+    pattern_codes = varied_codes(rng, period)
+    pattern_states = [bounded_state(rng) for _ in range(period)]
+    pattern_scales = [rng.randint(104, 124) for _ in range(period // 32)]
     for update in range(18):
-        codes = [pattern_codes[e % 64] for e in range(TILE_ELEMENTS)]
-        states = [pattern_states[e % 64] for e in range(TILE_ELEMENTS)]
-        options = {"step": update + 1, "thr": 0.2 + 0.1 * (update % 4)}
+        shift = 8 * update + update % 5
+        codes = [pattern_codes[(e + shift) % period] for e in range(TILE_ELEMENTS)]
+        states = [pattern_states[(e + shift) % period] for e in range(TILE_ELEMENTS)]
+        scales = [pattern_scales[b % len(pattern_scales)] for b in range(TILE_ELEMENTS // 32)]
+        variants = [bounded_scalars(rng, update + 1) for _ in range(PARTS)]
+        base = bounded_scalars(rng, update + 1)
+        base["thr"] = fp32(10.0 ** rng.uniform(-3.0, 3.0))
         if update == 0:
-            options.update(lr=0.0, wd=0.0)
+            for values in variants:
+                values.update(lr=0, wd=0)
             peak = fp32(896.0) + 1
         else:
             peak = fp32(100.0 if update == 16 else 3.0 + 4.0 * (update % 7))
         states[PARTS * (100 + update) + update % PARTS] = state_word(peak, 0, 0)
-        states[PARTS * 7 + 2] = state_word(fp32(-2.0), bf16(1e-3), bf16(1e-6))
-        scales = [119 + (b % 3) for b in range(TILE_ELEMENTS // 32)]
-        config = slice_config(3, scalars(**options))
+        config = slice_config(3, base, variants)
         stream.tensor(Tensor(3, 1, codes, scales, states, config=config))
     stream.idle()
     run.segment(stream)
@@ -555,10 +605,10 @@ def overflow_tensor(rng, number):
     return tensor
 
 
-def wide_weight_tensor(rng, number):
+def wide_weight_tensor(rng, number, low=-14.0, high=22.0):
     tensor = realistic_tensor(rng, number, thr=0.3)
     for e in range(TILE_ELEMENTS):
-        magnitude = 2.0 ** rng.uniform(-14.0, 22.0)
+        magnitude = 2.0 ** rng.uniform(low, high)
         tensor.states[e] = state_word(fp32(rng.choice((1, -1)) * magnitude), bf16(rng.gauss(0, 1e-3)),
                                       bf16(abs(rng.gauss(0, 1e-4))))
     return tensor
@@ -589,6 +639,8 @@ def special_skip(rng):
     negative.scales = [127 - 16] * (TILE_ELEMENTS // 32)
     stream.tensor(negative)
     stream.tensor(wide_weight_tensor(rng, 15))
+    # tensor 14 left an infinite weight amax, so its output scale is 2^127
+    stream.tensor(wide_weight_tensor(rng, 14, 118.0, 127.9))
     stream.idle()
     run.segment(stream)
     return run
@@ -622,7 +674,7 @@ def reset_core(rng):
 def reset_tap(rng):
     run = Run("reset_tap", "+seed=21", gap=10, tap=TAP_TRST_IN_TRAFFIC)
     stream = Stream(rng)
-    first = clip_just_below_one(varied_tensor(rng, 30, thr=1.0))
+    first = clip_to(varied_tensor(rng, 30, thr=1.0), BELOW_ONE_COEFFICIENT)
     stream.tensor(first)
     stream.tensor(varied_tensor(rng, 31, thr=1e7))
     stream.idle()

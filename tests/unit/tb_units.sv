@@ -5,7 +5,7 @@ module tb_units;
   parameter string VECTORS = "vectors.hex";
   parameter int COUNT = 1;
 
-  localparam int LATENCY = OPERATION == "rsqrt" ? 11 : (OPERATION == "add" || OPERATION == "mul") ? 2 : 0;
+  localparam int LATENCY = OPERATION == "rsqrt" ? 11 : (OPERATION == "add" || OPERATION == "mul" || OPERATION == "mul7" || OPERATION == "mul2") ? 2 : 0;
 
   logic        clk;
   logic [31:0] a;
@@ -18,6 +18,10 @@ module tb_units;
     opu_fp32_add u_dut (.clk(clk), .a(a), .b(b), .y(y));
   end else if (OPERATION == "mul") begin : g_mul
     opu_fp32_mul u_dut (.clk(clk), .a(a), .b(b), .y(y));
+  end else if (OPERATION == "mul7") begin : g_mul7
+    opu_fp32_mul #(.B_FRACTION(7)) u_dut (.clk(clk), .a(a), .b(b), .y(y));
+  end else if (OPERATION == "mul2") begin : g_mul2
+    opu_fp32_mul #(.B_FRACTION(2)) u_dut (.clk(clk), .a(a), .b(b), .y(y));
   end else if (OPERATION == "rsqrt") begin : g_rsqrt
     opu_rsqrt u_dut (.clk(clk), .x(a), .y(y));
   end else if (OPERATION == "e4m3") begin : g_e4m3

@@ -89,6 +89,8 @@ def mul_pairs(rng, count):
 FUNCTIONS = {
     "add": fp32_add,
     "mul": fp32_mul,
+    "mul7": fp32_mul,
+    "mul2": fp32_mul,
     "rsqrt": lambda a, b: rsqrt(a),
     "e4m3": lambda a, b: e4m3_encode(a, b),
     "e5m2": lambda a, b: decode_e5m2(a, b),
@@ -165,12 +167,16 @@ def run(operation, pairs):
 def main():
     count = int(sys.argv[1]) if len(sys.argv) > 1 else 200000
     rng = random.Random(1)
-    selected = sys.argv[2].split(",") if len(sys.argv) > 2 else ["add", "mul", "rsqrt", "e4m3", "e5m2", "bf16"]
+    selected = sys.argv[2].split(",") if len(sys.argv) > 2 else ["add", "mul", "mul7", "mul2", "rsqrt", "e4m3", "e5m2", "bf16"]
     passed = True
     if "add" in selected:
         passed = run("add", add_pairs(rng, count)) and passed
     if "mul" in selected:
         passed = run("mul", mul_pairs(rng, count)) and passed
+    if "mul7" in selected:
+        passed = run("mul7", [(a, b & 0xFFFF0000) for a, b in mul_pairs(rng, count)]) and passed
+    if "mul2" in selected:
+        passed = run("mul2", [(a, b & 0xFFE00000) for a, b in mul_pairs(rng, count)]) and passed
     if "rsqrt" in selected:
         passed = run("rsqrt", rsqrt_operands(rng, count)) and passed
     if "e4m3" in selected:

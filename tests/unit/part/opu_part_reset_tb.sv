@@ -1,6 +1,5 @@
 `timescale 1ns / 1ps
 
-// four-state run: memories and registers start unknown, and no control output may stay unknown after reset
 module opu_part_reset_tb;
 
   parameter int LANES = 1;

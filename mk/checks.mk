@@ -1,0 +1,156 @@
+BUILD_DIR ?= build
+PYTHON ?= python3
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_CASES := tests/cases/checks
+export FLOW_LIBRARY_CACHE ?= $(BUILD_DIR)/asap7_lib
+
+# databases and parasitics checked; until the routed databases exist they point at the latest placed stage,
+# and a SPEF path may hold CORNER, which each session replaces with SS or FF
+CHECK_PART_DB ?= $(BUILD_DIR)/opu_part/7_detail_place.odb
+CHECK_CLUSTER_DB ?= $(BUILD_DIR)/opu_cluster/7_detail_place.odb
+CHECK_PART_SPEF ?= none
+CHECK_CLUSTER_SPEF ?= none
+CHECK_PART_NETLIST ?= $(CHECKS_DIR)/netlists/opu_part.v
+CHECK_CLUSTER_NETLIST ?= $(CHECKS_DIR)/netlists/opu_cluster.v
+
+# a placed database has no clock tree yet
+CHECK_CLOCKS ?= $(if $(filter none,$(CHECK_CLUSTER_SPEF)),ideal,propagated)
+
+CHECK_MODES := func shift capture bist
+CHECK_CORNERS := SS FF
+CHECK_STA := sta -no_splash -threads 4 -exit
+
+# skew limits of the requirements, in ps
+PART_SKEW_LIMIT_PS := 80
+CLUSTER_SKEW_LIMIT_PS := 100
+
+# a bad case must fail its check (exit 1), not merely fail to run (exit 2)
+expect_check_failure = status=0; $(1) || status=$$?; echo "bad case: exit $$status, expected 1"; test $$status -eq 1
+
+.PHONY: checks checks-cases
+checks: check-slvt check-reset-x check-scan-shift check-flat-timing check-clock-skew
+checks-cases: check-slvt-cases check-reset-x-cases check-scan-shift-cases check-flat-timing-cases check-clock-skew-cases
+
+$(CHECKS_DIR)/netlists/opu_part.v: $(CHECK_PART_DB)
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl > $@.log 2>&1
+
+$(CHECKS_DIR)/netlists/opu_cluster.v: $(CHECK_CLUSTER_DB)
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl > $@.log 2>&1
+
+# SLVT share
+.PHONY: check-slvt check-slvt-opu_part check-slvt-opu_cluster check-slvt-cases
+check-slvt: check-slvt-opu_part check-slvt-opu_cluster
+
+check-slvt-opu_part:
+	$(PYTHON) scripts/check_slvt.py $(CHECK_PART_DB)
+
+check-slvt-opu_cluster:
+	$(PYTHON) scripts/check_slvt.py $(CHECK_CLUSTER_DB)
+
+check-slvt-cases:
+	$(call expect_check_failure,$(PYTHON) scripts/check_slvt.py $(CHECK_CASES)/slvt/over_limit.v)
+
+# four-state reset
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-synth check-reset-x-final check-reset-x-cases
+check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-final
+
+check-reset-x-rtl:
+	$(PYTHON) scripts/reset_x_check.py --level opu_part --rtl --build $(CHECKS_DIR)/reset_x/opu_part_rtl
+	$(PYTHON) scripts/reset_x_check.py --level opu_cluster --rtl --elaborate --build $(CHECKS_DIR)/reset_x/opu_cluster_rtl
+
+check-reset-x-synth:
+	$(PYTHON) scripts/reset_x_check.py --level opu_part --netlist $(BUILD_DIR)/opu_part/1_synth.v \
+	  --build $(CHECKS_DIR)/reset_x/opu_part_synth
+	$(PYTHON) scripts/reset_x_check.py --level opu_cluster --netlist $(BUILD_DIR)/opu_cluster/1_synth.v \
+	  --part-netlist $(BUILD_DIR)/opu_part/1_synth.v --build $(CHECKS_DIR)/reset_x/opu_cluster_synth
+
+check-reset-x-final: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	$(PYTHON) scripts/reset_x_check.py --level opu_part --netlist $(CHECK_PART_NETLIST) \
+	  --build $(CHECKS_DIR)/reset_x/opu_part_final
+	$(PYTHON) scripts/reset_x_check.py --level opu_cluster --netlist $(CHECK_CLUSTER_NETLIST) \
+	  --part-netlist $(CHECK_PART_NETLIST) --build $(CHECKS_DIR)/reset_x/opu_cluster_final
+
+check-reset-x-cases:
+	$(call expect_check_failure,$(PYTHON) scripts/reset_x_check.py --level opu_part --rtl \
+	  --patch $(CHECK_CASES)/reset_x/egress_pending_without_reset.patch --build $(CHECKS_DIR)/reset_x/bad_reset)
+
+# scan shift through every chain
+.PHONY: check-scan-shift check-scan-shift-opu_part check-scan-shift-opu_cluster check-scan-shift-cases
+check-scan-shift: check-scan-shift-opu_part check-scan-shift-opu_cluster
+
+check-scan-shift-opu_part: $(CHECK_PART_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(CHECK_PART_NETLIST) --hold "rst_n=1'b1" --hold "bist_mode=1'b0" \
+	  --build $(CHECKS_DIR)/scan_shift/opu_part
+
+check-scan-shift-opu_cluster: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(CHECK_CLUSTER_NETLIST) --segment opu_part=$(CHECK_PART_NETLIST) \
+	  --hold "rst_n=1'b1" --hold "trst_n=1'b0" --hold "tck=1'b0" --build $(CHECKS_DIR)/scan_shift/opu_cluster
+
+check-scan-shift-cases:
+	$(PYTHON) scripts/scan_shift.py $(CHECK_CASES)/scan/chains.v --build $(CHECKS_DIR)/scan_shift/chains
+	$(PYTHON) scripts/scan_shift.py $(CHECK_CASES)/scan/chains_top.v --segment scan_pair=$(CHECK_CASES)/scan/chains.v \
+	  --build $(CHECKS_DIR)/scan_shift/chains_top
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	for case in stuck_enable broken_chain; do \
+	  patch -s -o - $(CHECK_CASES)/scan/chains.v $(CHECK_CASES)/scan/$$case.patch > $(CHECKS_DIR)/scan_shift/$$case.v || exit 2; \
+	  $(call expect_check_failure,$(PYTHON) scripts/scan_shift.py $(CHECKS_DIR)/scan_shift/$$case.v \
+	    --build $(CHECKS_DIR)/scan_shift/$$case) || exit 1; \
+	done
+
+# flat timing across the hierarchy, one session for each mode and corner
+.PHONY: check-flat-timing check-flat-timing-cases
+check-flat-timing: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    log=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_SDC=constraints/opu_cluster.sdc \
+	    FLAT_TOP=opu_cluster FLAT_TOP_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(CHECK_CLUSTER_SPEF)) \
+	    FLAT_PART=opu_part FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF=$(subst CORNER,$$corner,$(CHECK_PART_SPEF)) \
+	    $(CHECK_STA) scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep "^flat_timing:" $$log || { echo "flat_timing: no result in $$log"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+check-flat-timing-cases:
+	$(call expect_check_failure,FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(CHECK_CASES)/flat_timing/slow_top.sdc \
+	  FLAT_TOP=slow_top FLAT_TOP_NETLIST=$(CHECK_CASES)/flat_timing/slow_top.v FLAT_TOP_SPEF=$(CHECK_CASES)/flat_timing/slow_top.spef \
+	  FLAT_PART=slow_part FLAT_PART_NETLIST=$(CHECK_CASES)/flat_timing/slow_part.v \
+	  FLAT_PART_SPEF=$(CHECK_CASES)/flat_timing/slow_part.spef $(CHECK_STA) scripts/flat_timing.tcl)
+
+# clock skew within the partition and across the cluster
+.PHONY: check-clock-skew check-clock-skew-opu_part check-clock-skew-opu_cluster check-clock-skew-cases
+check-clock-skew: check-clock-skew-opu_part check-clock-skew-opu_cluster
+
+check-clock-skew-opu_part: $(CHECK_PART_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/clock_skew
+	failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clock_skew/opu_part_$$corner.log; \
+	  SKEW_CORNER=$$corner SKEW_LIMIT_PS=$(PART_SKEW_LIMIT_PS) SKEW_SDC=constraints/opu_part.sdc \
+	  SKEW_TOP=opu_part SKEW_TOP_NETLIST=$(CHECK_PART_NETLIST) SKEW_TOP_SPEF=$(subst CORNER,$$corner,$(CHECK_PART_SPEF)) \
+	  $(CHECK_STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	  grep "^clock_skew:" $$log || { echo "clock_skew: no result in $$log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+check-clock-skew-opu_cluster: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/clock_skew
+	failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/clock_skew/opu_cluster_$$corner.log; \
+	  SKEW_CORNER=$$corner SKEW_LIMIT_PS=$(CLUSTER_SKEW_LIMIT_PS) SKEW_SDC=constraints/opu_cluster.sdc \
+	  SKEW_TOP=opu_cluster SKEW_TOP_NETLIST=$(CHECK_CLUSTER_NETLIST) SKEW_TOP_SPEF=$(subst CORNER,$$corner,$(CHECK_CLUSTER_SPEF)) \
+	  SKEW_PART=opu_part SKEW_PART_NETLIST=$(CHECK_PART_NETLIST) SKEW_PART_SPEF=$(subst CORNER,$$corner,$(CHECK_PART_SPEF)) \
+	  $(CHECK_STA) scripts/clock_skew.tcl > $$log 2>&1 || failed=1; \
+	  grep "^clock_skew:" $$log || { echo "clock_skew: no result in $$log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+check-clock-skew-cases:
+	$(call expect_check_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(PART_SKEW_LIMIT_PS) SKEW_SDC=$(CHECK_CASES)/skew/late_branch.sdc \
+	  SKEW_TOP=late_branch SKEW_TOP_NETLIST=$(CHECK_CASES)/skew/late_branch.v $(CHECK_STA) scripts/clock_skew.tcl)

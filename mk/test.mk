@@ -1,0 +1,32 @@
+# the test command of the README, as run by continuous integration
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD_DIR)/ci
+
+.PHONY: test test-model test-cases test-function test-flow test-early test-floorplan cases
+
+test: test-model test-cases test-function test-flow test-early test-floorplan
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+# bench stimulus and expected beats, written by the reference model
+cases:
+	$(PYTHON) tests/scenarios.py
+
+test-cases: cases
+
+# lock, design and bench of both levels, with mutants
+test-function: cases
+	$(SIGNOFF) run signoff/opu_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/opu_part
+	$(SIGNOFF) run signoff/opu_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/opu_cluster
+
+# the partition through global placement; the stage fails on an unconstrained endpoint, an unmatched
+# constraint, an illegal macro or an unconnected supply
+test-flow: opu_part-global_place
+
+# constraints and taps before routing: the placed partition and the synthesized top
+test-early: opu_part-global_place opu_cluster-synth
+	$(SIGNOFF) run signoff/opu_part.toml --early $(BUILD_DIR)/opu_part/6_global_place.odb --out $(CI_OUT)/opu_part.early
+	$(SIGNOFF) run signoff/opu_cluster.toml --early $(BUILD_DIR)/opu_cluster/1_synth.v --out $(CI_OUT)/opu_cluster.early
+
+test-floorplan: floorplan-check-cases
