@@ -18,7 +18,7 @@ CHECK_CLOCKS ?= $(if $(filter none,$(CHECK_CLUSTER_SPEF)),ideal,propagated)
 
 CHECK_MODES := func shift capture bist
 CHECK_CORNERS := SS FF
-CHECK_STA := sta -no_splash -threads 4 -exit
+CHECK_STA := timeout 3600 sta -no_splash -threads 4 -exit
 
 # skew limits of the requirements, in ps
 PART_SKEW_LIMIT_PS := 80
@@ -33,11 +33,11 @@ checks-cases: check-slvt-cases check-reset-x-cases check-scan-shift-cases check-
 
 $(CHECKS_DIR)/netlists/opu_part.v: $(CHECK_PART_DB)
 	@mkdir -p $(@D)
-	CHECK_DB=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl > $@.log 2>&1
+	CHECK_DB=$< CHECK_NETLIST=$@ timeout 1800 openroad -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl > $@.log 2>&1
 
 $(CHECKS_DIR)/netlists/opu_cluster.v: $(CHECK_CLUSTER_DB)
 	@mkdir -p $(@D)
-	CHECK_DB=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl > $@.log 2>&1
+	CHECK_DB=$< CHECK_NETLIST=$@ timeout 1800 openroad -no_init -no_splash -threads 4 -exit scripts/write_netlist.tcl > $@.log 2>&1
 
 # SLVT share
 .PHONY: check-slvt check-slvt-opu_part check-slvt-opu_cluster check-slvt-cases
