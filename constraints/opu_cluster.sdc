@@ -1,0 +1,111 @@
+source /opt/signoff/sdc.tcl
+
+# mode: func, shift, capture or bist at sign-off; the flow times with the test inputs left free
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::opu_mode]} {
+  set mode $::opu_mode
+} else {
+  set mode func
+}
+
+# clk
+set period [expr {$mode eq "shift" ? 10000 : 1111}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# tck
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 30 [get_clocks tck]
+set_clock_uncertainty -hold 10 [get_clocks tck]
+
+# clk and tck are asynchronous and meet only at two-stage synchronizers; each crossing is bounded to one
+# core period so that the synchronizer sees a fresh value within a cycle, and has no hold check
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 1111
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1111
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# the memory test controller's mode register; its QN pin is high while bist_mode is low
+set bist_mode_register [get_pins {u_bist_ctrl.bist_mode$_SDFF_PN0_/QN}]
+
+# test controls by mode
+switch $mode {
+  func {
+    # mission mode: scan and memory test are off
+    set_case_analysis 0 [get_ports test_mode]
+    # mission mode: flops capture functional data
+    set_case_analysis 0 [get_ports scan_en]
+    # mission mode: trst_n is held low by the chip, so the controller never leaves bist_mode low
+    set_case_analysis 1 $bist_mode_register
+  }
+  shift {
+    # scan shift: test mode on
+    set_case_analysis 1 [get_ports test_mode]
+    # scan shift: flops take the scan input and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    # scan capture: test mode on
+    set_case_analysis 1 [get_ports test_mode]
+    # scan capture: flops capture functional data at the core period
+    set_case_analysis 0 [get_ports scan_en]
+    # scan capture: patterns load the mode register low, and it shifts freely in shift mode
+    set_case_analysis 1 $bist_mode_register
+  }
+  bist {
+    # memory test: scan is off
+    set_case_analysis 0 [get_ports test_mode]
+    # memory test: flops capture functional data
+    set_case_analysis 0 [get_ports scan_en]
+    # memory test: the controller holds the memories on their test path at the core period
+    set_case_analysis 0 $bist_mode_register
+  }
+}
+
+# flow mode: scan_en changes only between shift and capture, at the 10 ns shift period, so its fanout is
+# given the nine core cycles of one shift period; at sign-off every mode holds it constant
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
+}
+
+# port drivers and loads; the views are written without drivers
+set clk_inputs [get_ports {fab_in_data[*] fab_in_valid fab_out_ready rst_n test_mode scan_en scan_in[*]}]
+set clk_outputs [get_ports {fab_in_ready fab_out_data[*] fab_out_valid scan_out[*]}]
+set tck_inputs [get_ports {tms tdi}]
+set tck_outputs [get_ports tdo]
+if {$mode ne "view"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports {clk tck trst_n}] $clk_inputs $tck_inputs]
+}
+set_load 4 [all_outputs]
+
+# fabric, reset and scan ports: registered at the die edge, budgets against the mean clock arrival
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 555 $clk_inputs
+set_input_delay {*}$outside -min 0 $clk_inputs
+set_output_delay {*}$outside -max 500 $clk_outputs
+set_output_delay {*}$outside -min 0 $clk_outputs
+
+# test access port: 40 % of the tck period outside, tdo launched on the falling edge
+set_input_delay -clock tck -max 8000 $tck_inputs
+set_input_delay -clock tck -min 0 $tck_inputs
+set_output_delay -clock tck -max 8000 $tck_outputs
+set_output_delay -clock tck -min 0 $tck_outputs
+
+# trst_n is asynchronous to tck; its release is bounded to half a tck period and has no removal check,
+# and the input delay of 0 only gives the port a clock, as the bound comes from the maximum delay
+set_input_delay -clock tck 0 [get_ports trst_n]
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] 10000
+set_false_path -hold -from [get_ports trst_n]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# memories: typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]

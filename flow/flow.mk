@@ -1,0 +1,100 @@
+BUILD_DIR ?= build
+DESIGNS_DIR ?= designs
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+export FLOW_BUILD := $(BUILD_DIR)
+export FLOW_LIBRARY_CACHE := $(BUILD_DIR)/asap7_lib
+
+FLOW_LEVELS := opu_part opu_cluster
+FLOW_STAGES := 1_synth 2_floorplan 3_place_macros 4_tapcell 5_pdn 6_global_place 7_detail_place 8_abstract
+FLOW_COMMON := flow/flow.mk flow/digest.sh flow/platform.tcl
+
+# stage names as make targets: opu_part-floorplan and so on
+stage_name = $(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word 3,$(subst _, ,$(1))))
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json)
+
+stage_script_1_synth := flow/synth.tcl flow/opu_clock_gate.sv
+stage_script_2_floorplan := flow/floorplan.tcl flow/scan.tcl
+stage_script_3_place_macros := flow/place_macros.tcl
+stage_script_4_tapcell := flow/tapcell.tcl
+stage_script_5_pdn := flow/pdn.tcl
+stage_script_6_global_place := flow/global_place.tcl
+stage_script_7_detail_place := flow/detail_place.tcl
+stage_script_8_abstract := flow/abstract.tcl flow/timing_model.tcl
+
+stage_output = $(BUILD_DIR)/$(1)/$(if $(filter 1_synth,$(2)),$(2).v,$(if $(filter 8_abstract,$(2)),abstract/$(1)_slow.lib,$(2).odb))
+
+# $(1) level, $(2) stage
+synthesis_command = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD_DIR)/$(1) FLOW_RTL="$(call design_files,$(1))" LANES=$(LANES) \
+  $(YOSYS) -q -l $(BUILD_DIR)/$(1)/logs/$(2).log -c flow/synth.tcl
+openroad_command = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD_DIR)/$(1) \
+  $(OPENROAD) -no_init -no_splash -exit $(firstword $(stage_script_$(2))) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1
+
+# the top floorplan reads the partition's abstract and timing model
+level_uses_opu_cluster := opu_part
+
+$(FLOW_LIBRARY_CACHE)/.unpacked_ss_tt_ff:
+	mkdir -p $(FLOW_LIBRARY_CACHE)
+	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_[SFT][SFT]_nldm_*.lib.gz; do \
+	  gunzip -c $$file > $(FLOW_LIBRARY_CACHE)/$$(basename $$file .gz); \
+	done
+	touch $@
+
+.DELETE_ON_ERROR:
+
+.PHONY: flow-force
+flow-force:
+
+define flow_stage
+# $(1) level, $(2) stage, $(3) previous stage
+$(BUILD_DIR)/$(1)/.$(2).inputs: flow-force | $(if $(3),$(BUILD_DIR)/$(1)/.$(3).inputs) \
+  $(if $(filter 2_floorplan,$(2)),$(foreach used,$(level_uses_$(1)),$(BUILD_DIR)/$(used)/.8_abstract.inputs))
+	@flow/digest.sh $$@ $(FLOW_COMMON) $(if $(filter-out 1_synth,$(2)),flow/common.tcl) flow/settings/$(1).tcl $(stage_script_$(2)) \
+	  $(if $(filter 1_synth,$(2)),$(DESIGNS_DIR)/$(1).json $$(call design_files,$(1)) LANES=$(LANES),constraints/$(1).sdc) \
+	  $(if $(3),$(BUILD_DIR)/$(1)/.$(3).inputs) \
+	  $(if $(filter 2_floorplan,$(2)),$(foreach used,$(level_uses_$(1)),$(BUILD_DIR)/$(used)/.8_abstract.inputs))
+
+$(call stage_output,$(1),$(2)): $(BUILD_DIR)/$(1)/.$(2).inputs $(if $(3),$(call stage_output,$(1),$(3))) | $(FLOW_LIBRARY_CACHE)/.unpacked_ss_tt_ff \
+  $(if $(filter 2_floorplan,$(2)),$(foreach used,$(level_uses_$(1)),$(call stage_output,$(used),8_abstract)))
+	@mkdir -p $(BUILD_DIR)/$(1)/logs
+	@echo "$(1): $(2)"
+	$$(if $$(filter 1_synth,$(2)),$$(call synthesis_command,$(1),$(2)),$$(call openroad_command,$(1),$(2)))
+	@grep -h "^$(2):" $(BUILD_DIR)/$(1)/logs/$(2).log || true
+
+.PHONY: $(1)-$(call stage_name,$(2))
+$(1)-$(call stage_name,$(2)): $(call stage_output,$(1),$(2))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_stage,$(level),1_synth,)))
+$(foreach level,$(FLOW_LEVELS),$(foreach index,2 3 4 5 6 7 8,\
+  $(eval $(call flow_stage,$(level),$(word $(index),$(FLOW_STAGES)),$(word $(shell expr $(index) - 1),$(FLOW_STAGES))))))
+
+.PHONY: $(FLOW_LEVELS)
+opu_part: opu_part-detail_place opu_part-abstract
+opu_cluster: opu_cluster-detail_place
+
+# floorplan and scan targets of the placed levels
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_64x256,--lef $(KIT_LEF)/$(memory).lef)
+
+.PHONY: floorplan-check floorplan-check-opu_part floorplan-check-opu_cluster floorplan-check-cases
+floorplan-check: floorplan-check-opu_part floorplan-check-opu_cluster
+
+floorplan-check-opu_part: $(BUILD_DIR)/opu_part/7_detail_place.odb $(BUILD_DIR)/opu_part/abstract/opu_part_slow.lib
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/opu_part/7_detail_place.def --settings flow/settings/opu_part.tcl \
+	  --limits signoff/opu_part.limits.toml $(CHECK_LEFS) --abstract $(BUILD_DIR)/opu_part/abstract/opu_part.lef
+
+floorplan-check-opu_cluster: $(BUILD_DIR)/opu_cluster/7_detail_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/opu_cluster/7_detail_place.def --settings flow/settings/opu_cluster.tcl \
+	  --limits signoff/opu_cluster.limits.toml $(CHECK_LEFS) --lef $(BUILD_DIR)/opu_part/abstract/opu_part.lef
+
+# the checker must pass the small placed case and fail the same case with a port on the wrong edge
+floorplan-check-cases:
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/placed.def --settings tests/cases/floorplan/settings.tcl \
+	  --limits signoff/opu_part.limits.toml $(CHECK_LEFS)
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan/wrong_pin_side.def --settings tests/cases/floorplan/settings.tcl \
+	  --limits signoff/opu_part.limits.toml $(CHECK_LEFS)

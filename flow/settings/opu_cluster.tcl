@@ -1,0 +1,59 @@
+# synthesis
+set top opu_cluster
+set parameters {}
+set blackbox_modules {opu_part}
+set clock_period 1111
+
+# floorplan
+# two rows of four partitions along a horizontal spine, with port strips on the west and east edges
+set partitions {opu_part}
+set port_strip_width 20.0
+set partition_channel 10.0
+set spine_height 56.0
+set core_margin 1.08
+set bottom_routing_layer M2
+set top_routing_layer M7
+set scan_enable_port scan_en
+set scan_chains 8
+set scan_avoid_last {*first_stage*}
+# after the top's own flops, chain i passes through partitions 0 to 7 in floorplan order
+set scan_segments {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_exclude_clocks {tck}
+
+# macro and pin placement
+set partition_rows {
+  north R0 {u_part0 u_part1 u_part2 u_part3}
+  south MX {u_part4 u_part5 u_part6 u_part7}
+}
+set partition_halo 1.0
+set history_memory u_history.u_sram.u_macro
+set macro_halo_y 2.0
+
+# fabric enters on the west edge and leaves on the east, each half of a beat beside the row it serves
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+set clock_pin {left 0.5}
+set pin_regions {
+  left 0.54 0.98 {fab_in_data[0:639]}
+  left 0.02 0.46 {fab_in_data[640:1279]}
+  left 0.46 0.54 {fab_in_valid fab_in_ready rst_n tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+  right 0.54 0.98 {fab_out_data[0:639]}
+  right 0.02 0.46 {fab_out_data[640:1279]}
+  right 0.46 0.54 {fab_out_valid fab_out_ready}
+}
+set pin_exclusions {-exclude top:* -exclude bottom:*}
+
+# power grid
+# M7 straps cross the partitions and drop onto their M6 straps; M8 and M9 run under the bump rows and columns
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 4.0 pitch 50.0 offset 22.4}
+set m9_strap {width 1.6 spacing 4.0 pitch 50.0 offset 22.4}
+set bump_pitch 50.0
+
+# placement
+set place_density 0.62
+set repair_setup 1
