@@ -84,8 +84,9 @@ check-scan-shift-opu_part: $(CHECK_PART_NETLIST)
 	$(PYTHON) scripts/scan_shift.py $(CHECK_PART_NETLIST) --hold "rst_n=1'b1" --hold "bist_mode=1'b0" \
 	  --build $(CHECKS_DIR)/scan_shift/opu_part
 
+# the partitions' chains are simulated in their own run; here each partition is a shift register of its traced chains
 check-scan-shift-opu_cluster: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
-	$(PYTHON) scripts/scan_shift.py $(CHECK_CLUSTER_NETLIST) --segment opu_part=$(CHECK_PART_NETLIST) \
+	$(PYTHON) scripts/scan_shift.py $(CHECK_CLUSTER_NETLIST) --segment opu_part=$(CHECK_PART_NETLIST) --segment-model \
 	  --hold "rst_n=1'b1" --hold "trst_n=1'b0" --hold "tck=1'b0" --build $(CHECKS_DIR)/scan_shift/opu_cluster
 
 check-scan-shift-cases:

@@ -574,16 +574,17 @@ def skip_tensor(rng, number, poison, partition, infinite=True):
     kinds = ("infinite_weight" if infinite else "tiny_weight", "nan_weight", "huge_weight")
     for e in range(0, TILE_ELEMENTS, 13):
         tensor.states[e] = special_state(rng, kinds[e % 3])
-    where = PARTS * rng.randrange(T // 2) + partition
-    if poison == "nan":
-        tensor.codes[where] = rng.choice((E5M2_NAN, 0xFD, 0xFE))
-    elif poison == "infinity":
-        tensor.codes[where] = rng.choice((E5M2_INFINITY, 0xFC))
-    elif poison == "scale":
-        tensor.scales[where // 32] = 255
-    else:
-        tensor.codes[where] = rng.choice((E5M2_MAX, 0xFB))
-        tensor.scales[where // 32] = 254
+    for one in partition if isinstance(partition, tuple) else (partition,):
+        where = PARTS * rng.randrange(T // 2) + one
+        if poison == "nan":
+            tensor.codes[where] = rng.choice((E5M2_NAN, 0xFD, 0xFE))
+        elif poison == "infinity":
+            tensor.codes[where] = rng.choice((E5M2_INFINITY, 0xFC))
+        elif poison == "scale":
+            tensor.scales[where // 32] = 255
+        else:
+            tensor.codes[where] = rng.choice((E5M2_MAX, 0xFB))
+            tensor.scales[where // 32] = 254
     return tensor
 
 
@@ -633,7 +634,8 @@ def special_skip(rng):
     stream.tensor(skip_tensor(rng, 14, "infinity", 2))
     stream.tensor(varied_tensor(rng, 17, thr=1e5))
     stream.tensor(skip_tensor(rng, 15, "scale", 0, infinite=False))
-    stream.tensor(skip_tensor(rng, 16, "decode_overflow", 7))
+    # the decode overflows in the partition whose copy the partition-level sign-off mutates, and in the last one
+    stream.tensor(skip_tensor(rng, 16, "decode_overflow", (0, 7)))
     # a negative threshold is outside the specified range; the quotient then overflows to minus infinity
     negative = realistic_tensor(rng, 19, thr=-3e38)
     negative.scales = [127 - 16] * (TILE_ELEMENTS // 32)

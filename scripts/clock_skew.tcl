@@ -1,0 +1,72 @@
+# skew is the latest minus the earliest arrival of the clock's rising edge at the clock pins of the flip-flops it
+# reaches through the tree and its clock gates, at one corner, from late arrivals without the OCV derate.
+# memories and latches are left out, and across the cluster every partition's flops count with the top's.
+
+source scripts/flat_design.tcl
+
+proc spread {pins} {
+  set earliest ""
+  set latest ""
+  set unreached 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { set arrival [sta::time_ui_sta $arrival] }
+    if {$arrival eq "" || abs($arrival) > 1} {
+      incr unreached
+      continue
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+  }
+  return [list $earliest $latest $unreached]
+}
+
+proc run_clock_skew {} {
+  set corner [setting SKEW_CORNER]
+  set top [setting SKEW_TOP]
+  set part [setting SKEW_PART ""]
+  set clock_name [setting SKEW_CLOCK clk]
+  set limit_ps [setting SKEW_LIMIT_PS]
+  set instances [read_flat_design SKEW clock_skew]
+
+  # mission mode, every clock propagated, derates off
+  set ::env(SIGNOFF_MODE) func
+  read_sdc [setting SKEW_SDC]
+  set clock [get_clocks $clock_name]
+  if {[llength $clock] != 1} { error "clock $clock_name not found" }
+  set_propagated_clock [all_clocks]
+  unset_timing_derate
+
+  set flops {}
+  set memories {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend memories $pin
+    } else {
+      lappend flops $pin
+    }
+  }
+  if {[llength $flops] < 2} { error "[llength $flops] flip-flop clock pins on $clock_name" }
+
+  lassign [spread $flops] earliest latest unreached
+  if {$unreached > 0} { error "$unreached of [llength $flops] flip-flop clock pins have no arrival" }
+  set skew_ps [expr {([lindex $latest 0] - [lindex $earliest 0]) * 1e12}]
+  puts [format "clock_skew: earliest %.1f ps at %s" [expr {[lindex $earliest 0] * 1e12}] [lindex $earliest 1]]
+  puts [format "clock_skew: latest %.1f ps at %s" [expr {[lindex $latest 0] * 1e12}] [lindex $latest 1]]
+  if {[llength $memories] > 0} {
+    lassign [spread $memories] memory_earliest memory_latest
+    puts [format "clock_skew: %d memory clock pins from %.1f to %.1f ps, not counted" [llength $memories] \
+      [expr {[lindex $memory_earliest 0] * 1e12}] [expr {[lindex $memory_latest 0] * 1e12}]]
+  }
+  set met [expr {$skew_ps <= $limit_ps}]
+  puts [format "clock_skew: %s%s, corner %s: %d flip-flops, skew %.1f ps (limit %s ps) %s" $top \
+    [expr {$part ne "" ? " with [llength $instances] $part, flat" : ""}] $corner [llength $flops] $skew_ps $limit_ps \
+    [expr {$met ? "MET" : "MISSED"}]]
+  return $met
+}
+
+if {[catch {run_clock_skew} met]} {
+  puts "clock_skew: cannot run: $met"
+  exit 2
+}
+exit [expr {$met ? 0 : 1}]
