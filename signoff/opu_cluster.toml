@@ -37,9 +37,12 @@ sdc = ["constraints/opu_cluster.sdc"]
 name = "bist"
 sdc = ["constraints/opu_cluster.sdc"]
 
-# the fabric drivers and loads of the plan
+# every port: the fabric's budgets and the plan's driver and load; the locked fabric entry binds first in
+# its modes, and the TAP ports and shift mode fall to this one
 [[timing.port]]
-name = "fab_*"
+name = "*"
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

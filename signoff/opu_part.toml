@@ -27,14 +27,13 @@ sdc = ["constraints/opu_part.sdc"]
 name = "bist"
 sdc = ["constraints/opu_part.sdc"]
 
-# stream ports: the plan gives the partition 40% of the period, 60% outside
+# every port: the plan gives the partition 40% of the period, 60% outside
 [[timing.port]]
-name = "in_*"
+name = "*"
 input_ns = [0.0, 0.667]
-
-[[timing.port]]
-name = "out_*"
 output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 # scan ports are declared in the RTL and only the scan netlist loads them
 [[inserted]]
