@@ -6,7 +6,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. Each finding below comes with the case that fails, and the plan and the
 *Frogmouth-OPU cluster specification* carry its fix. A second reading of the plan against the requirements added
 findings S1 to S4. The last column names the testbench run, model test or flow run that covers each finding;
-the runs are listed in *Frogmouth-OPU verification*, and their results are in the run records.
+the bench runs are named by their ``+test`` argument, and their results are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,5 @@ the runs are listed in *Frogmouth-OPU verification*, and their results are in th
      - Partition columns repeat every 152 um while the top's M7 grid has its own period, so each column sees
        different strap crossings and one partition IR analysis does not cover all eight.
      - The column pitch is a whole multiple of the top's M7 supply period, so every placement sees the same
-       crossings (*Frogmouth-OPU floorplan and power*, section Power grid).
-     - Floorplan check script (column pitch against the M7 period) and the partition's IR analysis fed at the
        crossings.
+     - Not built yet: the column pitch check and the partition's IR analysis fed at the crossings.

@@ -188,7 +188,8 @@ lane slot 1 is unused; the top drives it with zeros and a partition ignores it o
      - 31:0, 37:32
      - weight amax (FP32, a magnitude), tensor number
 
-Unused payload and header bits are zero on output and ignored on input.
+Unused payload and header bits are zero on the fabric output and ignored on every input. On the beats that the
+top sends to a partition, bits outside the fields of a coefficient beat and slot 1 at one lane are undefined.
 
 Fabric beat
 -----------
@@ -602,5 +603,8 @@ Modes ``func``, ``shift``, ``capture`` and ``bist`` hold ``test_mode``, ``scan_e
 Sizing
 ======
 
-The area and outline of each level are derived in *Frogmouth-OPU floorplan and power*, with the cell counts of
-the first synthesis in the run records.
+``LANES`` is 1, the value nearest the planned 28,000 cells per partition. The first synthesis gave 70,888 cells
+for the partition and 30,626 for the top, so both exceed the plan's estimates; the run records give the figures
+and the reasons. The partition's core is sized from its scan netlist at 52% utilization, 3:2, which gives a die
+of 191.4 x 128.8 um, and the top's outline follows from two rows of four partitions, 10 um channels, a 56 um
+spine and 20 um port strips.
