@@ -545,7 +545,7 @@ The TAP and its registers are not affected. A memory test in progress is aborted
 
 ``trst_n`` is asynchronous and active low and resets the TAP alone: the TAP goes to Test-Logic-Reset, the
 instruction becomes IDCODE and the test control register clears, which ends any memory test (the memories return
-to the mission path at once). The core domain and its traffic are not affected.
+to the mission path within three ``clk`` cycles, the synchronizer's latency). The core domain and its traffic are not affected.
 
 Test access port and memory test
 ================================
@@ -607,4 +607,6 @@ Sizing
 for the partition and 30,626 for the top, so both exceed the plan's estimates; the run records give the figures
 and the reasons. The partition's core is sized from its scan netlist at 52% utilization, 3:2, which gives a die
 of 191.4 x 128.8 um, and the top's outline follows from two rows of four partitions, 10 um channels, a 56 um
-spine and 20 um port strips.
+spine and 20 um port strips. The partition columns repeat at a whole multiple of the top's M7 supply period,
+and every partition sits at the same offset from that grid, so each of the eight placements sees the same M7
+straps over its M6 straps and one partition IR analysis, fed at those crossings, covers all eight.
