@@ -1,13 +1,19 @@
-# the top's tree leaves gated branches up to 300 ps apart (after the tree: hold -239 ps, setup -339 ps over
-# 1,390 endpoints), which sizing and buffering cannot close, so the ECO's timing repairs are bounded and the
-# stage ends; the misses go to sign-off
+# the ECO's timing repairs are bounded, as in the clock-tree stage, so that the stage ends with the misses
+# that sizing and buffering cannot close, at 10% of the cells; hold repair may use the kit's hold buffers
 if {![llength [info commands resizer_repair_timing]]} {
   rename repair_timing resizer_repair_timing
   proc repair_timing {args} {
+    set index [lsearch -exact $args -max_buffer_percent]
+    if {$index >= 0} { set args [lreplace $args $index [expr {$index + 1}]] }
+    # hold repair may use the kit's hold buffers, which the platform bars with every *xp* cell: at FF a
+    # HB4xp67 gives 34 ps in the area of a BUFx4, which gives 18 (the fabric inputs want about 60 ps each)
+    set hold [expr {"-hold" in $args}]
+    set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    if {$hold} { unset_dont_use $hold_buffers }
     # the buffer limit ends hold repair with RSZ-0060; the stage goes on with the misses that are left
-    if {[catch {resizer_repair_timing -max_iterations 400 {*}$args} message] && ![string match *RSZ-0060* $message]} {
-      error $message
-    }
+    set failed [catch {resizer_repair_timing -max_iterations 400 -max_buffer_percent 10 {*}$args} message]
+    if {$hold} { set_dont_use $hold_buffers }
+    if {$failed && ![string match *RSZ-0060* $message]} { error $message }
   }
 }
 

@@ -222,45 +222,136 @@ proc balance_clock_branches {} {
     expr {[dict get $depth $a] - [dict get $depth $b]}
   }}} [dict keys $heads]]
   set inserted 0
-  foreach cell_delay {40.0 32.0 27.0 24.0} {
-    set need {}
-    dict for {leaf pins} $leaves { dict set need $leaf [mean_arrival $pins] }
-    set latest [tcl::mathfunc::max {*}[dict values $need]]
-    puts [format "clock: %d leaves under %d gates, mean arrivals from %.1f to %.1f ps" [dict size $leaves] \
-      [expr {[dict size $heads] - [dict size $leaves]}] [tcl::mathfunc::min {*}[dict values $need]] $latest]
-    dict for {leaf mean} $need { dict set need $leaf [expr {$latest - $mean}] }
+  set flop_heads {}
+  # each pass measures every leaf's mean arrival at SS and at FF, as sign-off does (midway between early and
+  # late), and brings each leaf towards the latest by delay cells ahead of it or of a gate above it. Wires
+  # slow down less than cells from FF to SS, so no one count suits both corners: a leaf's latency is taken in
+  # cells at each corner and averaged. The delay of one cell at each corner is measured after each pass, and a
+  # count is rounded up only from a quarter of a cell, since a leaf pushed past the latest moves the target.
+  # In top-1 the passes aimed at SS alone and a fixed cell delay, and left the leaf means 92 ps apart at SS.
+  set cell_delay [dict create slow 28.0 fast 16.3]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set means {}
+    dict for {leaf pins} $leaves { dict set means $leaf [corner_means $pins] }
+    foreach corner {slow fast} {
+      set values [lmap {leaf mean} $means { dict get $mean $corner }]
+      puts [format "clock: pass %d, %d leaves under %d gates, %s mean arrivals from %.1f to %.1f ps" $pass \
+        [dict size $leaves] [expr {[dict size $heads] - [dict size $leaves]}] $corner \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    # the leaf that is latest by this one measure takes no cell, so the target stays where it is
+    set cells_of {}
+    dict for {leaf mean} $means {
+      set cells 0.0
+      foreach corner {slow fast} {
+        set cells [expr {$cells + [dict get $mean $corner] / [dict get $cell_delay $corner] / 2.0}]
+      }
+      dict set cells_of $leaf $cells
+    }
+    set target [tcl::mathfunc::max {*}[dict values $cells_of]]
+    set need [dict map {leaf cells} $cells_of { expr {$target - $cells} }]
     set added 0
+    set placed {}
     foreach node $order {
       set allowed 1e9
       if {[dict exists $need $node]} { set allowed [dict get $need $node] }
       if {[dict exists $descendants $node]} {
         foreach below [dict get $descendants $node] { set allowed [expr {min($allowed, [dict get $need $below])}] }
       }
-      set cells [expr {min(24, int(floor($allowed / $cell_delay + 0.5)))}]
+      set cells [expr {min(24, int(floor($allowed + 0.25)))}]
       if {$cells <= 0} continue
       set load [dict get $heads $node]
       lassign [[$node getInst] getLocation] x y
       for {set i 0} {$i < $cells} {incr i} {
         set delay [buffer_loads $trunk_delay_cell clkbuf_branch_delay_$inserted [$load getNet] [list $load] $x $y]
+        lappend placed [$delay getName]
         set load [$delay findITerm A]
         incr inserted
         incr added
       }
       dict set heads $node $load
-      set taken [expr {$cells * $cell_delay}]
-      if {[dict exists $need $node]} { dict set need $node [expr {[dict get $need $node] - $taken}] }
+      if {[dict exists $need $node]} { dict set need $node [expr {[dict get $need $node] - $cells}] }
       if {[dict exists $descendants $node]} {
-        foreach below [dict get $descendants $node] { dict set need $below [expr {[dict get $need $below] - $taken}] }
+        foreach below [dict get $descendants $node] { dict set need $below [expr {[dict get $need $below] - $cells}] }
       }
+    }
+    # a leaf that also drives later gates or leaves can take only what they can; the rest goes ahead of its
+    # own flops alone, on a chain of their own
+    dict for {leaf pins} $leaves {
+      if {![dict exists $descendants $leaf]} continue
+      set cells [expr {min(24, int(floor([dict get $need $leaf] + 0.25)))}]
+      if {$cells <= 0} continue
+      if {[dict exists $flop_heads $leaf]} {
+        set loads [list [dict get $flop_heads $leaf]]
+      } else {
+        set leaf_inst [$leaf getInst]
+        set output [$leaf_inst findITerm [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "GCLK" : "Y"}]]
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set name [[[$iterm getInst] getMaster] getName]
+          if {[string match ICG* $name] || [string match DLL* $name] || [string match BUF* $name]} continue
+          if {[[$iterm getMTerm] getName] in {CLK clk}} { lappend loads $iterm }
+        }
+        if {![llength $loads]} continue
+      }
+      lassign [[$leaf getInst] getLocation] x y
+      for {set i 0} {$i < $cells} {incr i} {
+        set delay [buffer_loads $trunk_delay_cell clkbuf_branch_delay_$inserted [[lindex $loads 0] getNet] $loads $x $y]
+        lappend placed [$delay getName]
+        set loads [list [$delay findITerm A]]
+        incr inserted
+        incr added
+      }
+      dict set flop_heads $leaf [lindex $loads 0]
+      dict set need $leaf [expr {[dict get $need $leaf] - $cells}]
     }
     if {!$added} break
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     estimate_parasitics -placement
+    set cell_delay [delay_cell_delay $placed $cell_delay]
+    puts [format "clock: pass %d added %d delay cells, %.1f ps each at SS and %.1f at FF" $pass $added \
+      [dict get $cell_delay slow] [dict get $cell_delay fast]]
   }
-  set means [lmap {leaf pins} $leaves { mean_arrival $pins }]
-  puts [format "clock: %d delay cells on the tree; leaf means from %.1f to %.1f ps" $inserted \
-    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  set spread {}
+  dict for {leaf pins} $leaves {
+    dict for {corner mean} [corner_means $pins] { dict lappend spread $corner $mean }
+  }
+  puts [format "clock: %d delay cells on the tree; leaf means from %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $inserted \
+    [tcl::mathfunc::min {*}[dict get $spread slow]] [tcl::mathfunc::max {*}[dict get $spread slow]] \
+    [tcl::mathfunc::min {*}[dict get $spread fast]] [tcl::mathfunc::max {*}[dict get $spread fast]]]
+}
+
+# mean arrival of the given clock pins at each corner, {slow ps fast ps}, midway between early and late as
+# sign-off measures it (its port-budget helper, which the constraints source)
+proc corner_means {pins} {
+  sta::worst_slack_cmd max
+  set sums {}
+  set count 0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk]} continue
+    dict for {corner seconds} [dict get $times clk] { dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $seconds * 1e12}] }
+    incr count
+  }
+  if {!$count} { error "no clock arrival at [llength $pins] pins" }
+  return [dict map {corner sum} $sums { expr {$sum / $count} }]
+}
+
+# the mean delay of the named delay cells at each corner, input to output, from their pins' arrivals; the
+# previous figures stand where there are none
+proc delay_cell_delay {names previous} {
+  set sums {}
+  set count 0
+  foreach name [lrange $names 0 199] {
+    set in [corner_means [list [get_pins $name/A]]]
+    set out [corner_means [list [get_pins $name/Y]]]
+    dict for {corner time} $out { dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time - [dict get $in $corner]}] }
+    incr count
+  }
+  if {!$count} { return $previous }
+  return [dict map {corner sum} $sums { expr {$sum / $count} }]
 }
 
 proc hook_after_tree {} {
@@ -367,17 +458,48 @@ proc hook_after_tree {} {
     [expr {[mean_arrival $partition_pins] + $insertion - [mean_arrival $registers]}]]
 }
 
-# the top's tree leaves gated branches up to 300 ps apart (after the tree: hold -239 ps, setup -339 ps over
-# 1,390 endpoints), which sizing and buffering cannot close, so the top's timing repairs are bounded and the
-# stage ends; the misses go to the ECO and sign-off
+# the top's timing repairs are bounded, so that the stage ends with the misses that sizing and buffering
+# cannot close (in a trial tree, gated branches up to 300 ps apart left hold -239 ps and setup -339 ps over
+# 1,390 endpoints); the misses go to the ECO and sign-off. The bound was 3% of the cells in top-1, whose hold
+# repair stopped at it with 14,912 endpoints missing (RSZ-0060); the fabric inputs alone want about 60 ps each
+# at FF, since the 5% derates on a tree of about 600 ps there leave that between the early launch at the
+# reference register and the late capture
 if {![llength [info commands resizer_repair_timing]]} {
   rename repair_timing resizer_repair_timing
   proc repair_timing {args} {
     set index [lsearch -exact $args -max_buffer_percent]
     if {$index >= 0} { set args [lreplace $args $index [expr {$index + 1}]] }
+    # hold repair may use the kit's hold buffers, which the platform bars with every *xp* cell: at FF a
+    # HB4xp67 gives 34 ps in the area of a BUFx4, which gives 18 (the fabric inputs want about 60 ps each)
+    set hold [expr {"-hold" in $args}]
+    set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    if {$hold} { unset_dont_use $hold_buffers }
     # the buffer limit ends hold repair with RSZ-0060; the stage goes on with the misses that are left
-    if {[catch {resizer_repair_timing -max_iterations 400 -max_buffer_percent 3 {*}$args} message] && ![string match *RSZ-0060* $message]} {
-      error $message
+    set failed [catch {resizer_repair_timing -max_iterations 400 -max_buffer_percent 10 {*}$args} message]
+    if {$hold} { set_dont_use $hold_buffers }
+    if {$failed && ![string match *RSZ-0060* $message]} { error $message }
+  }
+}
+
+# the shared search for a memory's leaf takes a tree that reaches any port, which serves the partition, whose
+# only clock is clk; at the top it hung the history memory on the test clock's tree (top-1: "a sibling of
+# clkbuf_3_7__f_tck"), and the memory test through the TAP then read 21 of the history memory's 320 words. Here
+# a leaf counts only if its tree reaches the clk port.
+proc ungated_buffer {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set current $driver
+  for {set depth 0} {$current ne "" && $depth < 64} {incr depth} {
+    if {![string match BUF* [[$current getMaster] getName]]} { return "" }
+    set input [[$current findITerm A] getNet]
+    set ports [$input getBTerms]
+    if {[llength $ports]} { return [expr {[[lindex $ports 0] getName] eq "clk" ? $driver : ""}] }
+    set current ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set current [$iterm getInst] }
     }
   }
+  return ""
 }
