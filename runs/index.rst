@@ -236,13 +236,31 @@ measured before the clock tree and routing.
      - overflow at the history memory's cut; spine made 76 um tall
    * - top-1
      - opu_cluster
-     - global route, failed (DPL-0036 on 8 repair buffers over the partitions); started again
-     - -200.7 after the tree
-     - -3,537
-     - -114.5, 14,912 endpoints after hold repair (RSZ-0060)
-     - 0 after 44 extra iterations (first route of the stage); 148 in a trial of three
+     - global route (after a DPL-0036 retry); detailed route stopped at 10% of its first iteration after 62 min
+     - -200.7 after the tree; -1,263.3 at global route
+     - -3,537; -52,714
+     - -114.5 after the tree, 14,912 endpoints (RSZ-0060); -94.4 at global route
+     - 0
      - not run
-     - 930 delay cells in the tree; die 816.8 x 335.9 um, 75.9% with the partitions
+     - 930 delay cells in the tree; history memory clocked from the tck tree (memory test failed); die 816.8 x 335.9 um
+   * - top-2
+     - opu_cluster
+     - global route; detailed route stopped in its first iteration
+     - -205.0 after the tree; -1,547.1 at global route
+     - -13,284; -100,846
+     - -63.9 after the tree, -35.1 at global route; 9,978 hold buffers
+     - 0 (85 extra iterations in the stage)
+     - not run
+     - 1,781 delay cells, leaf means 46 ps apart at SS and 28 at FF; memory test, SLVT 8.61% pass
+   * - sign-off trial on top-2
+     - opu_cluster
+     - whole ``signoff run`` on the global-route database, no GDS, not recorded
+     - not run (no routed net)
+     - 
+     - not run
+     - 
+     - not run (no GDS)
+     - structure, crossings, grid, equiv and rtl fail; mutants 22 of 30; bench, coverage, gatesim, macros pass
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

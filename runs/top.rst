@@ -102,3 +102,158 @@ database, GDS or sign-off run yet.
 The memory test through the TAP (``make -f mk/checks.mk check-memory-test``) passes on the synthesized top with
 the route-3 partition netlist, in 98 s (33 memories, BIST_STATUS done with every memory passing). It has not
 been run on a routed top.
+
+top-1: the memory test on the tree's netlist, and the tree's balance
+===================================================================
+
+While top-1's global-route stage ran, the top's own netlist checks were run on its clock-tree database with the
+route-3 partition (``make -f mk/checks.mk CHECKS_DIR=build/checks_top8 CHECK_PART_DB=build/opu_part/final.odb
+CHECK_CLUSTER_DB=build/opu_cluster/8_clock_tree.odb``, targets check-slvt-opu_cluster, check-scan-shift-opu_cluster,
+check-reset-x-final, check-memory-test). SLVT (10.73%), scan shift (8 chains of 9,431 to 9,440 flops through the
+eight partitions, 8 lockup latches each, 64 bits compared, 0 wrong) and the four-state reset check (41 samples, 0
+unknown control outputs, at both levels) passed. The memory test failed::
+
+    memory_test: memory_test_tb.dut.u_history.u_sram.u_macro: 21 reads and 14 writes during the test, expected 320 and 320
+    memory_test: BIST_STATUS 0000000011 captured 153 tck cycles after run was set: done, history FAIL, ...
+    MEMORY_TEST FAIL
+
+The clock-tree stage takes the memories' clock pins off the net while the tree is built and then gives each a
+buffer of its own, a sibling of the nearest leaf buffer whose tree reaches a port. At the top two trees reach
+ports, and the stage's log shows where the history memory went::
+
+    clock: u_history.u_sram.u_macro/clk on its own BUFx12_ASAP7_75t_L, a sibling of clkbuf_3_7__f_tck 45.6 um away
+
+The history memory was clocked by the test clock. The top's clock-tree hook now accepts only a leaf whose tree
+reaches the clk port (the partition has no other clock, so its shared search is left as it is). In the trial
+below the memory hangs beside ``max_length31189`` of the clk tree, 57.7 um away. top-1 was left to run on, as
+the first routed top, with this fault listed.
+
+The top's registers after top-1's tree, timed at SS and FF together with placement parasitics (the platform's
+clock wire estimate, as the later stages use it), midway between early and late as sign-off measures them:
+mean 894.1 ps at SS (806.4 to 1,028.7) and 608.6 ps at FF (553.6 to 703.1); 2,627 registers lie more than 30 ps
+from the mean at SS, 2,105 of them in the output buffer. At FF alone, 10,298 endpoints missed hold after the
+stage, by kind of path:
+
+==========  =========================================  ===========
+endpoints   start and end                              worst (ps)
+==========  =========================================  ===========
+4,504       output buffer flop to output buffer flop   -109.8
+            (scan shift, QN to SI)
+2,300       fab_in_data ports to the input register    -114.7
+1,787       input register scan shift                  -55.3
+1,310       partition out_data to the output buffer    -33.5
+145         scan_en port to input register SE          -90.2
+==========  =========================================  ===========
+
+The fabric inputs' misses come from the tree's length: the input delay counts from the register nearest the
+mean at every corner, whose early arrival at FF (546 ps) starts the data, while the capturing register's late
+arrival (690 ps) ends it, and with the 5% derates on each side of a 600 ps tree that alone is about 60 ps. The
+shift misses come from the leaves' spread: the tree's balancing had aimed at SS only, with a fixed delay per
+cell (40 to 24 ps against 28 measured), and its last pass left the leaf means 92 ps apart
+(``clock: 928 delay cells on the tree; leaf means from 691.1 to 783.2 ps``).
+
+Balancing trials on top-1's placement (the tree stage run alone on a copy of 7_detail_place.odb, stopped after
+the balancing):
+
+* aiming at the latest leaf at each corner separately, with the average of the two counts: the target moved
+  later at every pass (10 passes, 2,978 cells), leaf means 822.0 to 923.8 ps at SS, 517.5 to 576.9 at FF;
+* one measure, a leaf's latency in cells averaged over SS and FF, with the measured cell delay: the earliest
+  leaves did not move, since they drive later gates as well as flops;
+* as before, and a leaf that drives later gates delays its own flops on a chain of their own: leaf means
+  722.0 to 768.4 ps at SS and 458.6 to 486.6 ps at FF, 1,781 delay cells.
+
+The third is in the top's clock-tree hook for top-2, with the clk-only memory leaf, and hold repair at the top
+may now use the kit's hold buffers (HB1xp67 to HB4xp67; at FF a HB4xp67 gives 34 ps in a BUFx4's area, where a
+BUFx4 gives 18), within 10% of the cells in place of 3%.
+
+top-1 global route and the stopped detailed route
+=================================================
+
+top-1's global-route stage ended (commit b69f3e3 with the legalization retry of 4b50758)::
+
+    detailed_placement: DPL-0036, legalized again with a reach of 200 x 140 um
+    [INFO RSZ-0046] Found 13857 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1649 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    [INFO GRT-0018] Total wirelength: 1283193 um
+    9_global_route: setup WNS -1263.3 ps, TNS -52714.1 ps, hold WNS -94.4 ps, ..., overflow 0
+
+The worst setup paths (reports/9_global_route.rpt) run from the norm unit and the input register to the fabric
+inputs of u_part3 and u_part5. In the worst, the norm unit's ``skip`` flop (x = 493 um) drives logic in the west
+strip (x = 114 to 121 um) and then a chain of repeaters east along y = 202 um, the spine's north edge under the
+north row's pin strip, to ``u_part3/in_data[56]`` (x = 604 um); one 101 um stage of it, from ``place23426`` to
+``place23425`` (111.5 fF), takes 1,423 ps with global-route parasitics. Placement had buffered the wire for the
+average layer; the global router laid it on layers far more resistive than that. This is the first thing to
+mend before the top's detailed route.
+
+The detailed route (8 threads) took its pin access and track assignment in a few minutes and then reported::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 1040 violations.
+        elapsed time = 01:02:17, memory = 16303.24 (MB).
+
+and no further step in the next 55 minutes (with top-2's stages sharing the machine). At that pace the first
+iteration alone takes about ten hours, so it was stopped, and top-1 was given up for top-2, which has the clk-only
+memory leaf. top-1 has no routed database.
+
+top-2: the balanced tree and the hold buffers
+=============================================
+
+``make opu_cluster`` from the clock-tree stage on top-1's placement, with the top hooks of commit 6068ab9 (run in
+a second checkout with its own build folder; its stage databases and digests were then moved into the main
+build folder, so that the next ``make opu_cluster`` goes on from its global route)::
+
+    clock: 1781 delay cells on the tree; leaf means from 722.0 to 768.4 ps at SS, 458.6 to 486.6 ps at FF
+    clock: partition pins at 545.4 ps, insertion 282.5 ps, top registers at 796.2 ps, gap 31.7 ps
+    clock: 1 delay cells; partition pins at 544.3 ps, top registers at 830.6 ps, gap -3.8 ps
+    [INFO RSZ-0046] Found 14871 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5405 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    8_clock_tree: setup WNS -205.0 ps, TNS -13283.6 ps, hold WNS -63.9 ps, ...
+    [INFO RSZ-0046] Found 5716 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4573 hold buffers.
+    [INFO GRT-0018] Total wirelength: 1322759 um
+    9_global_route: setup WNS -1547.1 ps, TNS -100846.2 ps, hold WNS -35.1 ps, ..., overflow 0
+
+Against top-1 at the same points: hold -114.5 and -94.4 ps there, -63.9 and -35.1 here, for 9,978 hold buffers
+in place of 3,245. Both global routes needed long rounds of extra iterations (85 in all here). Setup is the same
+wire problem as in top-1, now on ``u_fabric_in.select_coefficient`` to ``u_part3/in_data[27]`` (one repeater
+stage of 1,641 ps). The detailed route was stopped in its first iteration together with top-1's.
+
+Own checks on top-2's global-route netlist (``make -f mk/checks.mk CHECKS_DIR=build/checks_top2gr
+CHECK_PART_DB=build/opu_part/final.odb CHECK_CLUSTER_DB=<top-2>/9_global_route.odb``, the same four targets as
+above): the memory test now passes::
+
+    memory_test: BIST_STATUS 0000000001 captured 153 tck cycles after run was set: done, history pass, partition 0 pass, ..., partition 7 pass
+    memory_test: 33 memories, 0 faults injected, 0 errors
+    MEMORY_TEST PASS
+
+SLVT 8.61%; scan shift and the four-state reset check as in the record above.
+
+A whole sign-off run on top-2's global route
+=============================================
+
+With no routed top, ``signoff run signoff/opu_cluster.toml -D results=<folder> --out build/signoff_top2_gr`` was
+run with a scratch results folder in which final.odb is a link to top-2's 9_global_route.odb and 1_synth.v to its
+synthesis; there is no GDS. This is a trial of the top's configuration, not a record (no ``--record``). What it
+showed, by check:
+
+* could not run: parasitics, slack, clocks, electrical, sdc, exceptions, constrained, corners, power and ir
+  (``extraction found no routed net``), drc and lvs (no GDS);
+* passed: lock, design, placement, size, bench (14 of 14), coverage (9 of 9), macros (11 of 11), gatesim (20 of
+  20);
+* mutants: 22 of 30 (bar 26), as the pending row has it;
+* structure: the 64 scan lockup latches are not listed under [[allow]] as latches; 616 constant outputs, all
+  ``fab_out_data`` bits, and 80 unread inputs, ``fab_in_data[1110]`` and up, not listed;
+* crossings: 88 crossings without an entry in every mode, from ``trst_n`` to ``u_tap.u_status_sync`` and from
+  ``u_bist_ctrl.all_done``, ``own_fail_seen`` and ``part_fail_seen`` (clk) into the TAP's status synchronizer
+  (tck); the configuration lists only the run bit's crossing from tck into clk;
+* grid: 25,012 supply pins on no net, on cells that repair added after the last global connection (the final
+  stage connects them; a global-route database has not had it);
+* equiv: 64 of 1,689 partition inputs differ from the synthesized netlist, the partitions' ``scan_in`` pins,
+  which the lockup latches drive and which the check compares with scan_en and test_mode held at 0;
+* rtl: the same 64 inputs, and 28 registers of ``u_norm_unit.u_div`` (quotient and remainder bits) whose next
+  states differ from the RTL; rtl/points.txt lists them as unmatched registers.
+
+The structure, crossings, equiv and rtl findings are in the design and its configuration, not in the layout,
+and stand open for the next run. The divider's registers in particular need a look at the top's synthesis.

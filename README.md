@@ -7,10 +7,12 @@ placements of the partition `opu_part` (one lane and four `fakeram_256x64` each)
 `fakeram7_64x256` weight amax history and the test access port.
 
 **Status: not signed off.** The partition is routed to GDS with its hand-off views, and its whole `signoff
-run` gives SIGNOFF PASS (runs/routing.rst, route-3; runs/signoff.csv). The top is placed and its clock tree is
-built on the routed partition's views, with a trunk that reaches the partitions early by their insertion delay;
-its global route, detailed route, GDS and whole sign-off run are open (runs/top.rst). The RTL is frozen at
-commit e3f94d5.
+run` gives SIGNOFF PASS (runs/routing.rst, route-3; runs/signoff.csv). The top is placed, its clock tree is
+built on the routed partition's views, with a trunk that reaches the partitions early by their insertion delay,
+and it is globally routed without overflow (top-2). Its detailed route did not progress past a tenth of its
+first iteration in an hour, and long fabric wires read over 1 ns of delay with global-route parasitics, so the
+top has no routed database, GDS or sign-off record; a whole sign-off run on its global route is a trial only
+(runs/top.rst). The RTL is frozen at commit e3f94d5.
 
 ![routed partition](runs/opu_part_routed.png)
 
@@ -19,18 +21,19 @@ commit e3f94d5.
 ## Targets
 
 Each figure names its run in runs/index.rst and the commit that holds that run's flow and record. route-3 is
-the partition's run on the current flow and its whole sign-off run; top-1 is the top's run on route-3's views.
+the partition's run on the current flow and its whole sign-off run; top-1 and top-2 are the top's runs on
+route-3's views (top-2 with the tree balanced at SS and FF).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off); top -200.7 ps after the clock tree in the flow's mode (placement parasitics), routed top **not measured** | route-3, ec5c585; top-1, b69f3e3 |
-| hold, every mode | met | partition +1.9 ps at FF (sign-off); top -114.5 ps after the clock tree, 14,912 endpoints, **open** | route-3, ec5c585; top-1, b69f3e3 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires), routed top **not measured** | route-3, ec5c585; top-2, 6068ab9 |
+| hold, every mode | met | partition +1.9 ps at FF (sign-off); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers, **open** | route-3, ec5c585; top-2, 6068ab9 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine, **open** (ir-early-2) | route-3, ec5c585; ir-early-2, f9b5738 |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl); cluster **not measured** | route-3, ec5c585 |
 | power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
-| SLVT share | at most 28% | partition 5.34%; top **not run** on a routed netlist | route-3, ec5c585 |
-| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass, reset check passes; top **not run** on a routed netlist | route-3, ec5c585 |
-| memory test through the TAP | passes | passes on the synthesized top with the route-3 partition netlist (33 memories); routed top **not run** | memtest-1, 7e75f75 |
+| SLVT share | at most 28% | partition 5.34%; top 8.61% on the global-route netlist, routed top **not run** | route-3, ec5c585; top-2, 6068ab9 |
+| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass, reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, routed top **not run** | route-3, ec5c585; top-1, b69f3e3 |
+| memory test through the TAP | passes | passes on top-2's global-route netlist with the route-3 partition (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock; routed top **not run** | top-2, 6068ab9 |
 | DRC, LVS | clean | partition clean (sign-off); top **not run** | route-3, ec5c585 |
 | fabric input / output delay | 555 / 500 ps | constrained; early sign-off passes | CI, d244d29 |
 | norm-to-clip latency | at most 60 cycles | 44 | route-3 (bench in the sign-off run), ec5c585 |
@@ -42,12 +45,16 @@ the partition's run on the current flow and its whole sign-off run; top-1 is the
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
 Open beyond the table: the top's routing, GDS and whole sign-off run; flat timing; the cluster's skew; the top's
-IR drop at the measured power. signoff/pending lists each miss.
+IR drop at the measured power; and what the trial sign-off run on the top's global route found in the design
+and its configuration (lockup latches and constant or unread fabric bits not listed, the status synchronizer's
+crossings not listed, the partitions' scan inputs and 28 divider registers unmatched in the equivalence checks).
+signoff/pending lists each miss.
 
 ## RTL freeze
 
-The RTL (rtl/, designs/) is frozen at commit e3f94d5: the runs on both levels since then called for no RTL
-change, since the top's misses lie in its clock tree and floorplan. Coverage of the RTL by the bench runs in
+The RTL (rtl/, designs/) is frozen at commit e3f94d5: the runs on both levels since then have called for no RTL
+change so far. The trial sign-off run on the top's global route (runs/top.rst) left findings in the structure,
+crossings, equiv and rtl checks that are not yet answered; any RTL change they call for will be recorded there. Coverage of the RTL by the bench runs in
 CI. A later RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
 
 ## Layout of the repository
