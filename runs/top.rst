@@ -257,3 +257,8 @@ showed, by check:
 
 The structure, crossings, equiv and rtl findings are in the design and its configuration, not in the layout,
 and stand open for the next run. The divider's registers in particular need a look at the top's synthesis.
+
+The worst stage of top-2's setup path, from ``place23284`` (x = 343.1 um) to ``place23283`` (x = 442.5 um) at
+y = 202 um, is net23279. Its guides in top-2's 9_global_route.odb add up to 327 um on M2, 305 um on M3 and 30 um
+on M4 (each guide counted by its longer side): the global router took a 100 um net round a detour of several
+times its length on the two most resistive routing layers. The next run has to keep such nets on M4 and above.
