@@ -262,3 +262,12 @@ The worst stage of top-2's setup path, from ``place23284`` (x = 343.1 um) to ``p
 y = 202 um, is net23279. Its guides in top-2's 9_global_route.odb add up to 327 um on M2, 305 um on M3 and 30 um
 on M4 (each guide counted by its longer side): the global router took a 100 um net round a detour of several
 times its length on the two most resistive routing layers. The next run has to keep such nets on M4 and above.
+
+The structure findings were answered in the top's sign-off configuration: the scan lockup latches are listed as
+latches, the 616 constant ``fab_out_data`` bits (per slice: the kind bits 2:0 of data beats, the slot-1 header
+bits 13 and 15, and slot 1, bits 159:88) as constant outputs, and the 80 unread ``fab_in_data`` bits (bits 159:150
+of each slice, in slot 1 outside every inward field) as unread inputs, each as the interface's section Field
+positions states it at one lane. The bit lists were read from the trial's netlist (constant outputs tied to one
+TIELO cell, unread inputs with no load) and checked against that table. ``signoff run signoff/opu_cluster.toml
+--only structure`` on the same trial database then gave ``PASS structure 7 of 7 items passed``, and the early
+run of the synthesized top (as in CI) still passes.
