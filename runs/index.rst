@@ -260,7 +260,7 @@ measured before the clock tree and routing.
      - not run
      - 
      - not run (no GDS)
-     - crossings, grid, equiv and rtl fail, structure failed until its listings were added; mutants 22 of 30; bench, coverage, gatesim, macros pass
+     - grid, equiv and rtl fail; structure and crossings failed until their listings were added; mutants 22 of 30; bench, coverage, gatesim, macros pass
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

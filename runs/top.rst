@@ -271,3 +271,11 @@ positions states it at one lane. The bit lists were read from the trial's netlis
 TIELO cell, unread inputs with no load) and checked against that table. ``signoff run signoff/opu_cluster.toml
 --only structure`` on the same trial database then gave ``PASS structure 7 of 7 items passed``, and the early
 run of the synthesized top (as in CI) still passes.
+
+The crossings were answered in the same way: the memory test's done and fail bits (``u_bist_ctrl.all_done``,
+``own_fail_seen``, ``part_fail_seen``) are listed as a synchroniser crossing from clk into the TAP's two-stage
+status synchronizer, and ``trst_n`` as scheme ``other``, with the release rule of the integration notes (section
+Resets) as its reason. ``signoff run signoff/opu_cluster.toml --only crossings`` on the trial database then
+gave ``PASS crossings 9 of 9 items passed`` (synchroniser/u_bist_ctrl.all_done 10 crossings, other/trst_n 78
+crossings); the tool prints the ``trst_n`` entry as listed with a reason and not verified, and searched no
+crossing in shift mode.

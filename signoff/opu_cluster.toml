@@ -64,6 +64,18 @@ reason = "the memory test run bit crosses from tck into clk through a two-stage 
 # the scan chains pass each partition boundary through a negative-level lockup latch (scan insertion at the
 # floorplan), so that a chain crossing from the top's flops into a partition, whose flops the partition's own
 # tree clocks later, shifts one bit per edge
+# the memory test's status bits cross from clk into tck through the TAP's two-stage status synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.all_done", "u_bist_ctrl.own_fail_seen", "u_bist_ctrl.part_fail_seen"]
+reason = "the memory test's done and fail bits change only while the test runs and are read through the TAP after done, through the two-stage status synchronizer in the tck domain"
+
+# the TAP's own reset, asynchronous by the specification
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP alone and is asynchronous; the chip releases it while tms is high and at least half a tck period before the next rising edge of tck (Frogmouth-OPU integration notes, section Resets), so the controller stays in Test-Logic-Reset for that edge, and the constraints bound its release by a maximum delay of half a tck period"
+
 [[allow]]
 what = "latch"
 names = ["u_part*_scan_lockup_*"]

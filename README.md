@@ -46,7 +46,7 @@ route-3's views (top-2 with the tree balanced at SS and FF).
 
 Open beyond the table: the top's routing, GDS and whole sign-off run; flat timing; the cluster's skew; the top's
 IR drop at the measured power; and what the trial sign-off run on the top's global route found in the design
-and its configuration (the status synchronizer's crossings not listed, the partitions' scan inputs and 28 divider registers unmatched in the equivalence checks).
+and its configuration (the partitions' scan inputs and 28 divider registers unmatched in the equivalence checks).
 signoff/pending lists each miss.
 
 ## RTL freeze
