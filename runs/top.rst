@@ -279,3 +279,8 @@ Resets) as its reason. ``signoff run signoff/opu_cluster.toml --only crossings``
 gave ``PASS crossings 9 of 9 items passed`` (synchroniser/u_bist_ctrl.all_done 10 crossings, other/trst_n 78
 crossings); the tool prints the ``trst_n`` entry as listed with a reason and not verified, and searched no
 crossing in shift mode.
+
+top-2's detailed route was started again from its global route with ``make opu_cluster`` (commit 66bdad8), alone
+on the machine (about 830% CPU on its 8 threads). Its first iteration reported ``Completing 10% with 1230
+violations`` about 54 minutes after it began, as in top-1: the first iteration alone takes some nine hours at
+this pace. The run was left going when this record was written and will not end within the session.
