@@ -284,3 +284,7 @@ top-2's detailed route was started again from its global route with ``make opu_c
 on the machine (about 830% CPU on its 8 threads). Its first iteration reported ``Completing 10% with 1230
 violations`` about 54 minutes after it began, as in top-1: the first iteration alone takes some nine hours at
 this pace. The run was left going when this record was written and will not end within the session.
+
+runs/opu_cluster_global_route.png is top-2's global-route database (written as DEF and drawn by
+scripts/layout_picture.py with M7 to M9 hidden): cells, memories, partitions and grid; the global routes are
+guides and are not drawn. The west strip holds the input register and most of the hold buffers.

@@ -18,6 +18,8 @@ top has no routed database, GDS or sign-off record; a whole sign-off run on its 
 
 ![placed top (top-1, 76 um spine), M7 to M9 hidden](runs/opu_cluster_placed.png)
 
+![top-2 after global route (cells and grid; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route.png)
+
 ## Targets
 
 Each figure names its run in runs/index.rst and the commit that holds that run's flow and record. route-3 is
