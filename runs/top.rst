@@ -287,4 +287,4 @@ this pace. The run was left going when this record was written and will not end 
 
 runs/opu_cluster_global_route.png is top-2's global-route database (written as DEF and drawn by
 scripts/layout_picture.py with M7 to M9 hidden): cells, memories, partitions and grid; the global routes are
-guides and are not drawn. The west strip holds the input register and most of the hold buffers.
+guides and are not drawn. The west and east strips hold the input register and the output buffer.
