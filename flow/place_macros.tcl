@@ -62,9 +62,14 @@ if {[info exists partition_rows]} {
       set x [expr {$x + $column_pitch}]
     }
   }
+  # the history memory stands in the spine under the middle of one partition column, where that partition's
+  # edge carries only its control pins; the die's middle is the channel where one column's outputs meet the
+  # next column's inputs, and a memory there blocked that stream below M5
+  set partition_width $width
+  set column_middle [expr {$core_left + $port_strip_width + $history_memory_column * $column_pitch + $partition_width / 2}]
   lassign [master_size [find_instance $history_memory]] width height
   set spine_middle [expr {($core_bottom + $core_top) / 2}]
-  place_fixed $history_memory [expr {($core_left + $core_right - $width) / 2}] [expr {$spine_middle - $height / 2}] R0
+  place_fixed $history_memory [expr {$column_middle - $width / 2}] [expr {$spine_middle - $height / 2}] R0
 }
 
 place_ports

@@ -78,8 +78,14 @@ module opu_fp32_div (
   // two radix-4 quotient digits a cycle, restoring, against eight times the divisor
   logic [26:0] remainder;
   logic [27:0] quotient;
+  // the divisor's hidden bit and its three low zeros, and the triple's three low zeros, are constants, not
+  // registers: only the fraction and the triple's upper bits are held
+  logic [22:0] divisor_fraction;
+  logic [25:0] divisor_triple_high;
   logic [26:0] divisor;
   logic [28:0] divisor_triple;
+  assign divisor = {1'b1, divisor_fraction, 3'd0};
+  assign divisor_triple = {divisor_triple_high, 3'd0};
   logic        result_sign;
   logic        result_special;
   logic [31:0] result_special_value;
@@ -133,8 +139,8 @@ module opu_fp32_div (
     if (start) begin
       remainder <= {3'd0, 1'b1, a[22:0]};
       quotient <= 28'd0;
-      divisor <= {1'b1, b[22:0], 3'd0};
-      divisor_triple <= {2'd0, 1'b1, b[22:0], 3'd0} + {1'd0, 1'b1, b[22:0], 4'd0};
+      divisor_fraction <= b[22:0];
+      divisor_triple_high <= {2'd0, 1'b1, b[22:0]} + {1'd0, 1'b1, b[22:0], 1'd0};
       result_sign <= sign;
       result_special <= special;
       result_special_value <= special_value;

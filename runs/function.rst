@@ -141,3 +141,16 @@ by a directed hold). At the top the three waiting branches stay uncovered,
 because the top holds every ``out_ready`` high and sends a coefficient only after all partials, so only a stream
 that breaks the tensor stream rules could reach them. Coverage is now part of ``make test-function`` at both
 levels.
+
+The divider's constant bits
+===========================
+
+``opu_fp32_div`` held the divisor's hidden bit and its three low zeros, and the three low zeros of the divisor's
+triple, in registers that only ever load constants; synthesis removed them, and sign-off's rtl check on the
+top's trial layout flagged the 28 divider registers that read the hidden bit (runs/top.rst, "The divider
+registers that rtl flags"). The divider now holds only the divisor's 23 fraction bits and the triple's upper 26
+bits, and the constants are wired. ``signoff run signoff/opu_cluster.toml --only lock,design,bench,mutants,coverage``
+on the changed RTL (signoff 1.6d, out /var/cache/ci-top2, not kept) gave: lock, design, bench (14 of 14 runs,
+norm-to-clip 44 cycles, pass 1 and pass 2 at 1.0 beats a cycle) and coverage pass (lines 100 %, 1378 of 1378;
+branches 99.482 %, 576 of 579, the same three egress branches as before); mutants 22 of 30 caught, as before,
+which stays open. The top's synthesis on it has 32,828 cells (macros included), against 32,917 before.

@@ -33,6 +33,10 @@ set partition_rows {
 }
 set partition_halo 1.0
 set history_memory u_history.u_sram.u_macro
+# under the middle of partition column 1 (partitions 1 and 6), where their edges carry only control pins; at the
+# die's middle it stood where column 1's outputs meet column 2's inputs, and top-3's global route left 35
+# congestion markers at its pin edge and over partition 6
+set history_memory_column 1
 set macro_halo_y 2.0
 
 # fabric enters on the west edge and leaves on the east, each half of a beat beside the row it serves

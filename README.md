@@ -15,7 +15,7 @@ reaches the partitions early by their insertion delay, and it has been globally 
 stopped at global route on 35 congestion markers at the history memory's pin edge, and long fabric wires read
 over 1.5 ns of delay with global-route parasitics where they detour beside that memory, which stands in the
 die's most crowded channel (runs/top.rst). A whole sign-off run on top-2's global route is a trial
-only (runs/top.rst). The RTL is frozen at commit e3f94d5.
+only (runs/top.rst). The RTL was frozen at commit e3f94d5; one change of the top's divider followed (RTL freeze).
 
 ![routed partition](runs/opu_part_routed.png)
 
@@ -56,12 +56,15 @@ signoff/pending lists each miss.
 
 ## RTL freeze
 
-The RTL (rtl/, designs/) is frozen at commit e3f94d5. The trial sign-off run on the top's global route
+The RTL (rtl/, designs/) was frozen at commit e3f94d5. The trial sign-off run on the top's global route
 (runs/top.rst) left findings in four checks: structure and crossings were answered in the top's sign-off
-configuration; equiv and rtl call for two RTL changes of the top that are not made yet (the scan lockup latches
-at the partition boundaries, which the RTL lacks, and the divider's hidden bit as a constant rather than a
-register that synthesis removes), listed in signoff/pending. Coverage of the RTL by the bench runs in CI. A later
-RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
+configuration; equiv and rtl called for two RTL changes of the top. One is made: the divider (opu_fp32_div) holds
+only the divisor's fraction and the upper bits of its triple, and its hidden bit and low zeros are constants,
+since synthesis removed the register that held the hidden bit and rtl flagged the 28 registers that read it
+(runs/top.rst, "The divider registers that rtl flags"). The top's bench, coverage and mutants were run again on
+it (runs/function.rst). The other, the scan lockup latches at the partition boundaries, which the RTL lacks, is
+not made and stays in signoff/pending. Coverage of the RTL by the bench runs in CI. A later RTL change needs a
+reason from a report, a review or a failing test, recorded in runs/.
 
 ## Layout of the repository
 
