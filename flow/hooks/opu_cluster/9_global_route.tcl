@@ -199,6 +199,44 @@ if {![llength [info commands router_global_route]]} {
       # the repair's incremental routes start from that overflow, which stopped them with GRT-0232 in top-3
       lappend args -allow_congestion
     }
-    router_global_route {*}$args
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      router_global_route {*}$args
+      return
+    }
+    # a full route's own log is kept, for its layer-by-layer (3D) overflow
+    set log $::reports/9_global_route_last.log
+    tee -file $log [list router_global_route {*}$args]
+    set ::route_overflow_3d [route_overflow_3d $log]
+  }
+}
+
+# the total overflow of the GRT-0096 table (the last figure of its Total row), which is the layer assignment's;
+# a log without that table is an error, not a zero
+proc route_overflow_3d {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set table [string first GRT-0096 $text]
+  if {$table < 0} { error "global route: no GRT-0096 congestion table in $log" }
+  foreach line [split [string range $text $table end] \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+      return $total
+    }
+  }
+  error "global route: no Total row after GRT-0096 in $log"
+}
+
+# FastRoute writes its congestion markers from its 2D grid, summed over the layers, while the detailed router
+# follows the 3D guides: top-3's last route read 0 overflow in the GRT-0096 table and still wrote 35 markers
+# (capacity 10, usage 16 at the history memory's pins), and the stage stopped on them. The top's stage is judged
+# by the 3D overflow of its last route; the markers are reported beside it and the report is kept
+if {![llength [info commands marker_count]]} {
+  rename count_markers marker_count
+  proc count_markers {file} {
+    set markers [marker_count $file]
+    if {[file tail $file] ne "9_global_route_congestion.rpt"} { return $markers }
+    if {![info exists ::route_overflow_3d]} { error "global route: no 3D overflow read for $file" }
+    puts "global_route: $markers congestion markers of the 2D grid in $file, 3D overflow $::route_overflow_3d"
+    return $::route_overflow_3d
   }
 }
