@@ -412,3 +412,34 @@ reports/9_global_route_congestion.rpt, commit 43b23b1)::
         srcs: net:net23737 net:net30482 net:history_rdata\[143\] net:history_rdata\[46\] ...
         comment: capacity:10 usage:16 overflow:6
         bbox = (391.5900, 144.2100) - (392.1600, 144.7800) on Layer -
+
+top-4: the history memory under partition column 1
+==================================================
+
+The history memory moved from the die's middle to the spine under the middle of partition column 1
+(partitions 1 and 6), where those partitions' edges carry only their control pins (flow/place_macros.tcl,
+``history_memory_column`` in the top's settings): x = 294.57 to 327.82 um, y = 144.58 to 191.38 um, its
+pin-edge keep-out from x = 273.13 um. Both levels were built again from synthesis on this flow (route-4 and
+top-4), since no earlier database was at hand; the top's synthesis also carries the divider change
+(runs/function.rst, "The divider's constant bits").
+
+Early-view trial. While the partition was routed, the top was taken from the floorplan to the clock tree on the
+partition's placed (early) views, ``make opu_cluster-global_route PARTITION_VIEWS=early``, in the top's build
+folder: global placement -94.0 ps (TNS -4,338 ps), detailed placement -13.4 ps (TNS -31.6 ps) at 75.9%
+utilization, with placement parasitics. The tree stage is not meaningful on those views: the early model gives
+the partition an insertion delay of 3,399.5 ps (an unbuilt tree), so the trunk added 1,898 delay cells and setup
+read -1,940.9 ps at u_part7/bist_mode; the run was stopped there. Its stages are replaced by top-4's.
+
+Scratch global route of that placement (one global_route with the stage's blockages, layer adjustments and
+10 congestion iterations, no repair; /var/cache/opu-trial, not a flow run): 3 min 38 s, 13 overflow in the
+GRT-0096 table (top-3's first route: 61), total wire 1,193,272 um, and 10 markers. Eight are at the memory's
+south-west pin corner (x = 294.1 to 295.8 um, y = 144.2 to 146.5 um; capacity 10, usage 13 at worst, among
+history_rdata, u_history.u_sram.wdata and part_in_data nets) and two are single nets over partition 6 at
+y = 122 and 128 um.
+
+Global-route gate. FastRoute writes its congestion markers from its 2D grid, summed over the layers, and the
+detailed router follows the 3D guides. top-3's last route read 0 overflow in its GRT-0096 table and still wrote
+35 markers, on which the stage stopped. The top's stage is now judged by the total 3D overflow of its last
+route, read from that route's own log (reports/9_global_route_last.log); a log without the table is an error,
+and the markers are printed beside it. The parser gave 13 on the scratch route's log and on a hand-written
+table with total 13, and an error on a log without the table.
