@@ -306,6 +306,24 @@ measured before the clock tree and routing.
      - 
      - not run (no GDS)
      - grid, equiv and rtl fail; structure and crossings failed until their listings were added; mutants 22 of 30; bench, coverage, gatesim, macros pass
+   * - route-4
+     - opu_part
+     - routed, ECO, GDS, views; whole sign-off run, SIGNOFF PASS
+     - +16.7 (sign-off)
+     - 0
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - route-3's flow rebuilt from synthesis; the same figures as route-3 in runs/signoff.csv (record unchanged); 28 checks pass, 53 min at 6 cores
+   * - top-4 early-view trial
+     - opu_cluster
+     - clock tree, stopped (placed partition's early views)
+     - -13.4 placed
+     - -31.6 placed
+     - not run
+     - 13 (scratch global route, 10 markers)
+     - not run
+     - the early model's 3,399.5 ps insertion delay made the tree meaningless; placement and congestion only
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

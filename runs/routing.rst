@@ -255,3 +255,14 @@ block alone; flat timing of the routed top is the check for it.
 The own checks on the route-3 database and its netlist: SLVT 5.34% of 79,521 standard cells, scan shift through
 all 8 chains (64 bits each, none wrong), the four-state reset check (41 samples, no unknown control output), skew
 69.0 ps at SS and 38.0 ps at FF, and the floorplan check with the hand-off abstract (0 M6 shapes in the bands).
+
+route-4: the same flow from synthesis
+=====================================
+
+The partition was built again from synthesis (no earlier database was at hand), with two flow edits that do
+not reach its layout: the history memory's place (a top setting) and absolute LEF paths in the GDS merge.
+Detailed routing ended with 0 markers (10_detail_route: setup +121.6 ps, hold -63.5 ps before the ECO), the ECO
+gave +16.7 ps setup and +4.2 ps hold in the flow's mode, and the abstract has 132,831 bytes as before.
+``signoff run signoff/opu_part.toml --record -j 6`` (signoff 1.6d, 53 min beside the top's placement) gave
+SIGNOFF PASS with 28 checks passed, and wrote the same figures as route-3 into runs/signoff.csv (setup slack
+16.7 ps, hold 1.9 ps, power 56.4 mW, IR 0.48%), so the file did not change.
