@@ -443,3 +443,11 @@ detailed router follows the 3D guides. top-3's last route read 0 overflow in its
 route, read from that route's own log (reports/9_global_route_last.log); a log without the table is an error,
 and the markers are printed beside it. The parser gave 13 on the scratch route's log and on a hand-written
 table with total 13, and an error on a log without the table.
+
+top-4 on route-4's hand-off views (``make opu_cluster``, commit 6706f40 for the flow): floorplan 75.3%, 8,827
+taps and end caps, global placement -90.4 ps (TNS -4,311.9 ps), detailed placement -12.1 ps (TNS -24.8 ps) at
+75.9% utilization. The tree: trunk of 8 repeaters and 4 taps, partition insertion 282.5 ps from the slow view,
+partition pins at 622.6 ps and top registers at 889.6 ps after balancing (gap 15.4 ps), 1,878 delay cells on
+the register tree. After the tree's repairs: setup -149.5 ps (TNS -28,383 ps), hold -87.9 ps, 76.5%
+utilization (top-3: -222.1 ps and -99.3 ps). The worst setup endpoint after the tree's setup repair was the
+enable of a fabric-input clock gate (u_fabric_in.g_entry[1].g_slice[2].u_clock_gate.u_icg/ENA, -146.8 ps).
