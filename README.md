@@ -7,19 +7,19 @@ placements of the partition `opu_part` (one lane and four `fakeram_256x64` each)
 `fakeram7_64x256` weight amax history and the test access port.
 
 **Status: not signed off.** The partition is routed to GDS with its hand-off views, and its whole `signoff
-run` gives SIGNOFF PASS (runs/routing.rst, route-3; runs/signoff.csv). Its abstract is covered below M6 outside
-the pin strip, since the drawn one (2.6 million shapes) made the top's detailed route about 19 times slower
-(runs/top.rst). The top is placed, its clock tree is built on the routed partition's views, with a trunk that
-reaches the partitions early by their insertion delay, and it has been globally routed without overflow
-(top-2). The top has no routed database, GDS or sign-off record yet: top-3, the first run on the covered abstract,
-stopped at global route on 35 congestion markers at the history memory's pin edge, and long fabric wires read
-over 1.5 ns of delay with global-route parasitics where they detour beside that memory, which stands in the
-die's most crowded channel (runs/top.rst). A whole sign-off run on top-2's global route is a trial
-only (runs/top.rst). The RTL was frozen at commit e3f94d5; one change of the top's divider followed (RTL freeze).
+run` gives SIGNOFF PASS (runs/routing.rst, route-3, repeated from synthesis as route-4 with the same figures;
+runs/signoff.csv). Its abstract is covered below M6 outside the pin strip, since the drawn one (2.6 million
+shapes) made the top's detailed route about 19 times slower (runs/top.rst). The top has no routed database,
+GDS or sign-off record yet. top-3 stopped at global route on 35 congestion markers at the history memory's pin
+edge, with long fabric wires detouring beside that memory, which stood in the die's most crowded channel. In
+top-4 the memory stands in the spine under partition column 1, where the partitions' edges carry only control
+pins; top-4 is placed (-12.1 ps) and its tree is built (setup -149.5 ps, hold -87.9 ps, placement parasitics),
+and its global route had not ended when this was written (runs/top.rst). The RTL was frozen at commit e3f94d5;
+one change of the top's divider followed (RTL freeze).
 
 ![routed partition](runs/opu_part_routed.png)
 
-![placed top (top-1, 76 um spine), M7 to M9 hidden](runs/opu_cluster_placed.png)
+![placed top (top-4, history memory under column 1), M7 to M9 hidden](runs/opu_cluster_placed.png)
 
 ![top-2 after global route (cells and grid; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route.png)
 
@@ -27,12 +27,13 @@ only (runs/top.rst). The RTL was frozen at commit e3f94d5; one change of the top
 
 Each figure names its run in runs/index.rst and the commit that holds that run's flow and record. route-3 is
 the partition's run on the current flow and its whole sign-off run; top-1 and top-2 are the top's runs on
-route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on route-3's covered abstract.
+route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on route-3's covered abstract; route-4
+is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views with the history memory under column 1.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); routed top **not measured** | route-3, ec5c585; top-2, 6068ab9; top-3, 43b23b1 |
-| hold, every mode | met | partition +1.9 ps at FF (sign-off); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; **open** | route-3, ec5c585; top-2, 6068ab9; top-3, 43b23b1 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree; routed top **not measured** | route-3, ec5c585; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
+| hold, every mode | met | partition +1.9 ps at FF (sign-off); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree; **open** | route-3, ec5c585; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine, **open** (ir-early-2) | route-3, ec5c585; ir-early-2, f9b5738 |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl); cluster **not measured** | route-3, ec5c585 |
 | power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
@@ -46,7 +47,7 @@ route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on
 | coverage | 90% lines and branches | partition 100% / 100%, top 100% / 99.5% | route-3, ec5c585; function.rst, 8cdd54c |
 | mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 22 / 14, **open** | route-3, ec5c585; function.rst, 9164181 |
 | cells per partition | about 28,000 | 70,884 at synthesis (66,760 without buffers and ties, sign-off), **open** | route-3, ec5c585 |
-| cells, top | about 16,000 | 32,917 at synthesis, **open** | top-1, b69f3e3 |
+| cells, top | about 16,000 | 32,828 at synthesis (32,917 before the divider change), **open** | top-4, b03ac33 |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
 Open beyond the table: the top's routing, GDS and whole sign-off run; flat timing; the cluster's skew; the top's
