@@ -451,3 +451,11 @@ partition pins at 622.6 ps and top registers at 889.6 ps after balancing (gap 15
 the register tree. After the tree's repairs: setup -149.5 ps (TNS -28,383 ps), hold -87.9 ps, 76.5%
 utilization (top-3: -222.1 ps and -99.3 ps). The worst setup endpoint after the tree's setup repair was the
 enable of a fabric-input clock gate (u_fabric_in.g_entry[1].g_slice[2].u_clock_gate.u_icg/ENA, -146.8 ps).
+
+The divider change on a top layout: ``signoff run signoff/opu_cluster.toml --only rtl -D results=F -j 3`` with F
+holding top-4's tree database as final.odb and its synthesis (out /var/cache/trial4_rtl, not kept; a trial, not
+a sign-off) left one failing item, macros: the 64 partition scan inputs behind the lockup latches. No divider
+register is named any more; the 64 lockup latches are the only registers without an RTL partner.
+
+top-4's global-route stage, first route (10 congestion iterations, 6 min 59 s): 21 overflow in the GRT-0096
+table (top-3: 61) and 10 markers of the 2D grid.
