@@ -459,3 +459,9 @@ register is named any more; the 64 lockup latches are the only registers without
 
 top-4's global-route stage, first route (10 congestion iterations, 6 min 59 s): 21 overflow in the GRT-0096
 table (top-3: 61) and 10 markers of the 2D grid.
+After it: repair_design 107 buffers on 123 nets; setup repair on placement parasitics from -147.3 ps (598
+endpoints) to -146.8 ps (186 endpoints; worst start u_norm_unit.u_second_adder, worst end a scan input of
+u_fabric_out); hold repair from 1,723 endpoints to -25.8 ps with 138 hold buffers (RSZ-0064, not all within
+margin; top-3 took 4,555); 4 cells moved off the partitions before legalization. The last route (up to 100
+congestion iterations) was at iteration 19 after 15 minutes when this record was written; its result, and
+whether the stage passes, are not known here.
