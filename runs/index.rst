@@ -324,6 +324,15 @@ measured before the clock tree and routing.
      - 13 (scratch global route, 10 markers)
      - not run
      - the early model's 3,399.5 ps insertion delay made the tree meaningless; placement and congestion only
+   * - top-4
+     - opu_cluster
+     - global route, last route in progress (route-4 views, history memory under column 1)
+     - -12.1 placed; -149.5 after the tree; -146.8 after the global-route stage's setup repair
+     - -24.8 placed; -28,383 after the tree
+     - -87.9 after the tree; -25.8 after hold repair (138 buffers)
+     - 21 on the first route (3D), 10 markers
+     - not run
+     - 32,828 cells at synthesis; 76.5% after the tree
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
