@@ -326,11 +326,11 @@ measured before the clock tree and routing.
      - the early model's 3,399.5 ps insertion delay made the tree meaningless; placement and congestion only
    * - top-4
      - opu_cluster
-     - global route, last route in progress (route-4 views, history memory under column 1)
-     - -12.1 placed; -149.5 after the tree; -146.8 after the global-route stage's setup repair
+     - global route passed, detailed route started (route-4 views, history memory under column 1)
+     - -12.1 placed; -149.5 after the tree; -317.8 at global route
      - -24.8 placed; -28,383 after the tree
-     - -87.9 after the tree; -25.8 after hold repair (138 buffers)
-     - 21 on the first route (3D), 10 markers
+     - -87.9 after the tree; -43.4 at global route (138 hold buffers)
+     - 0 on the last route (3D), 10 markers of the 2D grid; 21 on the first
      - not run
      - 32,828 cells at synthesis; 76.5% after the tree
 

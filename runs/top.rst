@@ -462,6 +462,8 @@ table (top-3: 61) and 10 markers of the 2D grid.
 After it: repair_design 107 buffers on 123 nets; setup repair on placement parasitics from -147.3 ps (598
 endpoints) to -146.8 ps (186 endpoints; worst start u_norm_unit.u_second_adder, worst end a scan input of
 u_fabric_out); hold repair from 1,723 endpoints to -25.8 ps with 138 hold buffers (RSZ-0064, not all within
-margin; top-3 took 4,555); 4 cells moved off the partitions before legalization. The last route (up to 100
-congestion iterations) was at iteration 19 after 15 minutes when this record was written; its result, and
-whether the stage passes, are not known here.
+margin; top-3 took 4,555); 4 cells moved off the partitions before legalization. The last route took 15 min 30 s: 0 overflow in
+its GRT-0096 table, with GRT-0115 ("finished with congestion") and 10 markers of the 2D grid in its report. The
+stage passed and saved 9_global_route.odb: setup -317.8 ps (TNS -82,957 ps), hold -43.4 ps with global-route
+parasitics, 76.6% utilization (top-3: -1,599.7 ps, TNS -174,818 ps, hold -74.4 ps). Detailed routing started
+at once; its result is not known here.
