@@ -150,7 +150,7 @@ triple, in registers that only ever load constants; synthesis removed them, and 
 top's trial layout flagged the 28 divider registers that read the hidden bit (runs/top.rst, "The divider
 registers that rtl flags"). The divider now holds only the divisor's 23 fraction bits and the triple's upper 26
 bits, and the constants are wired. ``signoff run signoff/opu_cluster.toml --only lock,design,bench,mutants,coverage``
-on the changed RTL (signoff 1.6d, out /var/cache/ci-top2, not kept) gave: lock, design, bench (14 of 14 runs,
+on the changed RTL (signoff 1.6d, in a scratch folder outside the repository, not kept) gave: lock, design, bench (14 of 14 runs,
 norm-to-clip 44 cycles, pass 1 and pass 2 at 1.0 beats a cycle) and coverage pass (lines 100 %, 1378 of 1378;
 branches 99.482 %, 576 of 579, the same three egress branches as before); mutants 22 of 30 caught, as before,
 which stays open. The top's synthesis on it has 32,828 cells (macros included), against 32,917 before.

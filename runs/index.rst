@@ -333,6 +333,24 @@ measured before the clock tree and routing.
      - 0 on the last route (3D), 10 markers of the 2D grid; 21 on the first
      - not run
      - 32,828 cells at synthesis; 76.5% after the tree
+   * - divider function runs
+     - opu_cluster, opu_part
+     - lock, design, bench, mutants and coverage on the RTL with the divider's constant bits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top: bench 14 of 14, lines 100 %, branches 99.48 %, mutants 22 of 30 (open, as before); partition: all five pass
+   * - rtl trial on top-4's tree
+     - opu_cluster
+     - ``--only rtl`` on the tree database, not a sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - open: 64 partition scan inputs behind the lockup latches; no divider register named any more
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

@@ -431,7 +431,7 @@ the partition an insertion delay of 3,399.5 ps (an unbuilt tree), so the trunk a
 read -1,940.9 ps at u_part7/bist_mode; the run was stopped there. Its stages are replaced by top-4's.
 
 Scratch global route of that placement (one global_route with the stage's blockages, layer adjustments and
-10 congestion iterations, no repair; /var/cache/opu-trial, not a flow run): 3 min 38 s, 13 overflow in the
+10 congestion iterations, no repair; a scratch folder, not a flow run): 3 min 38 s, 13 overflow in the
 GRT-0096 table (top-3's first route: 61), total wire 1,193,272 um, and 10 markers. Eight are at the memory's
 south-west pin corner (x = 294.1 to 295.8 um, y = 144.2 to 146.5 um; capacity 10, usage 13 at worst, among
 history_rdata, u_history.u_sram.wdata and part_in_data nets) and two are single nets over partition 6 at
@@ -453,7 +453,7 @@ utilization (top-3: -222.1 ps and -99.3 ps). The worst setup endpoint after the 
 enable of a fabric-input clock gate (u_fabric_in.g_entry[1].g_slice[2].u_clock_gate.u_icg/ENA, -146.8 ps).
 
 The divider change on a top layout: ``signoff run signoff/opu_cluster.toml --only rtl -D results=F -j 3`` with F
-holding top-4's tree database as final.odb and its synthesis (out /var/cache/trial4_rtl, not kept; a trial, not
+holding top-4's tree database as final.odb and its synthesis (out in a scratch folder, not kept; a trial, not
 a sign-off) left one failing item, macros: the 64 partition scan inputs behind the lockup latches. No divider
 register is named any more; the 64 lockup latches are the only registers without an RTL partner.
 
@@ -467,3 +467,21 @@ its GRT-0096 table, with GRT-0115 ("finished with congestion") and 10 markers of
 stage passed and saved 9_global_route.odb: setup -317.8 ps (TNS -82,957 ps), hold -43.4 ps with global-route
 parasitics, 76.6% utilization (top-3: -1,599.7 ps, TNS -174,818 ps, hold -74.4 ps). Detailed routing started
 at once; its result is not known here.
+
+Excerpt of top-4's last global route (build/opu_cluster/logs/9_global_route.log and
+reports/9_global_route_congestion.rpt, commit 6706f40)::
+
+    M2             1384998        512760           37.02%             0 /  0 /  0
+    M4             1811809        654394           36.12%             0 /  0 /  0
+    M6             1906481        430331           22.57%             0 /  0 /  0
+    Total         13256993       2046405           15.44%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1284651 um
+    [INFO GRT-0303] Global routing runtime = 00:15:30
+    global_route: 10 congestion markers of the 2D grid in build/opu_cluster/reports/9_global_route_congestion.rpt, 3D overflow 0
+    9_global_route: setup WNS -317.8 ps, TNS -82957.1 ps, hold WNS -43.4 ps, skew 10031.6 ps, cell area 207908 um2, utilization 76.6 %, overflow 0
+
+        comment: capacity:7 usage:10 overflow:3
+        bbox = (294.1200, 144.7800) - (294.6900, 145.3500) on Layer -
+
+The 10 markers are all at the history memory's west (pin) edge, between y = 138.5 and 191.0 um. No global-route
+picture of top-4 was made; the committed one is top-2's.
