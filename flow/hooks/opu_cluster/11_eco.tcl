@@ -11,6 +11,13 @@ if {![llength [info commands resizer_repair_timing]]} {
     set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
     if {$hold} { unset_dont_use $hold_buffers }
     # the buffer limit ends hold repair with RSZ-0060; the stage goes on with the misses that are left
+    # setup repair starts from the routed wires' slews: top-4's global-route stage left 128 slew violations
+    # (up to 635 ps against 320) after its setup repair, on placement parasitics, had removed 99 buffers, and
+    # those buffers stay in here
+    if {"-setup" in $args} {
+      repair_design
+      lappend args -skip_buffer_removal
+    }
     set failed [catch {resizer_repair_timing -max_iterations 400 -max_buffer_percent 10 {*}$args} message]
     if {$hold} { set_dont_use $hold_buffers }
     if {$failed && ![string match *RSZ-0060* $message]} { error $message }
@@ -23,6 +30,8 @@ if {![llength [info commands resizer_repair_timing]]} {
 if {![llength [info commands legalizer_detailed_placement]]} {
   rename detailed_placement legalizer_detailed_placement
   proc detailed_placement {args} {
+    set moved [move_cells_off_partitions]
+    if {$moved} { puts "detailed_placement: $moved cells moved off the partitions" }
     if {[catch {legalizer_detailed_placement {*}$args} message]} {
       puts "detailed_placement: $message, legalized again with a reach of 200 x 140 um"
       legalizer_detailed_placement -max_displacement {200 140} {*}$args
@@ -43,5 +52,52 @@ if {![llength [info commands router_global_route]]} {
       if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
     }
     router_global_route {*}$args
+  }
+}
+
+# the global-route stage's hook holds the same procedure; it is repeated here, since a stage's digest counts only
+# its own hook, and moves a cell that stands over a partition to the partition's edge that faces the spine
+proc move_cells_off_partitions {} {
+  global partitions
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} {
+      set box [$inst getBBox]
+      set pin_box [[$inst findITerm clk] getBBox]
+      set pins_south [expr {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]}]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins_south]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    lassign [$inst getLocation] x y
+    set height [$master getHeight]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 pins_south
+      if {$x < $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+      # the spine lies below a partition whose pins face south, above one whose pins face north
+      set y [expr {$pins_south ? $y0 - $height : $y1}]
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+
+# repair_design legalizes what it inserts; buffers on long wires over a partition, where there are no rows,
+# are moved to the partition's edge that faces the spine and legalized with the wider reach (as in the
+# global-route stage)
+if {![llength [info commands resizer_repair_design]]} {
+  rename repair_design resizer_repair_design
+  proc repair_design {args} {
+    if {[catch {resizer_repair_design {*}$args} message]} {
+      if {![string match *DPL-0036* $message]} { error $message }
+      puts "repair_design: $message; [move_cells_off_partitions] cells moved off the partitions and legalized again"
+      legalizer_detailed_placement -max_displacement {200 140}
+    }
   }
 }
