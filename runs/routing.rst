@@ -266,3 +266,9 @@ gave +16.7 ps setup and +4.2 ps hold in the flow's mode, and the abstract has 13
 ``signoff run signoff/opu_part.toml --record -j 6`` (signoff 1.6d, 53 min beside the top's placement) gave
 SIGNOFF PASS with 28 checks passed, and wrote the same figures as route-3 into runs/signoff.csv (setup slack
 16.7 ps, hold 1.9 ps, power 56.4 mW, IR 0.48%), so the file did not change.
+
+The own checks on route-4's final database (``make -f mk/checks.mk CHECK_PART_DB=build/opu_part/final.odb
+CHECK_PART_SPEF=build/opu_part/final_CORNER.spef check-slvt-opu_part check-scan-shift-opu_part
+check-clock-skew-opu_part``, each SPEF linked by corner): SLVT 5.34% of 79,521 standard cells (limit 28%), scan
+shift through all 8 chains of 1,025 to 1,026 flops (64 bits compared each, none wrong), skew 69.0 ps at SS
+(8,206 flip-flops, latest 375.5 ps) and 38.0 ps at FF (limit 80 ps), the same figures as route-3's.
