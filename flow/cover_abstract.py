@@ -8,7 +8,11 @@ opu_part, which the top's router then loads eight times over. This rewrites the 
 - each layer below the band layer is covered by one rectangle over the whole macro except the pin strip,
   and keeps, as drawn, only the shapes that reach into the strip;
 - the band layer keeps every shape as drawn, so that its free bands stay open;
-- layers that no router uses (threshold-voltage implants) are left out.
+- layers that no router uses (threshold-voltage implants) are left out;
+- a kept shape that overlaps a signal pin's shape on the same layer and runs on the same track (the pin's own
+  wire, which OpenROAD's abstract draws as an obstruction) joins the pin's shape instead. As an obstruction it
+  stood beside the end of every top wire that reached the pin: top-4's detailed route kept 1,132 M5
+  end-of-line keep-out violations through its fourth to seventh iterations.
 
 Pins, size and class are copied unchanged. Usage:
 
@@ -48,6 +52,20 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def join_pin(layer, box, pin_shapes, edge):
+    """Join an obstruction shape to the signal pin shape that it overlaps on the same layer and track."""
+    along = (0, 2) if edge in ("south", "north") else (1, 3)
+    for shape in pin_shapes:
+        pin_layer, pin = shape[0], shape[1]
+        if pin_layer != layer or not overlaps(box, pin):
+            continue
+        if abs(box[along[0]] - pin[along[0]]) > 1e-6 or abs(box[along[1]] - pin[along[1]]) > 1e-6:
+            continue
+        shape[1] = (min(box[0], pin[0]), min(box[1], pin[1]), max(box[2], pin[2]), max(box[3], pin[3]))
+        return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -67,20 +85,26 @@ def main():
         raise SystemExit(f"cover_abstract: band layer {args.band_layer} is not a routing layer")
     lower = args.routing_layers[:args.routing_layers.index(args.band_layer)]
 
-    # signal pin shapes, for the pin edge
+    # signal pin shapes, for the pin edge, with their layer and line
     pin_rects = []
+    pin_shapes = []
     in_pin = False
     signal = False
-    for line in lines:
-        words = line.split()
+    pin_layer = None
+    for index, line in enumerate(lines):
+        words = line.replace(";", " ").split()
         if words[:1] == ["PIN"]:
             in_pin, signal = True, False
         elif in_pin and words[:1] == ["USE"]:
             signal = words[1] in ("SIGNAL", "CLOCK")
         elif in_pin and words[:1] == ["END"] and len(words) == 2:
             in_pin = False
+        elif in_pin and words[:1] == ["LAYER"]:
+            pin_layer = words[1]
         elif in_pin and signal and words[:1] == ["RECT"]:
-            pin_rects.append(tuple(float(value) for value in words[1:5]))
+            box = tuple(float(value) for value in words[1:5])
+            pin_rects.append(box)
+            pin_shapes.append([pin_layer, box, index, box])
     edge = pin_edge(pin_rects, width, height)
     strip = strip_box(edge, args.strip, width, height)
     cover = cover_boxes(edge, args.strip, width, height)
@@ -93,7 +117,7 @@ def main():
         end += 1
 
     kept = {layer: [] for layer in args.routing_layers}
-    counts = {"read": 0, "dropped layers": 0, "covered": 0}
+    counts = {"read": 0, "dropped layers": 0, "covered": 0, "joined to pins": 0}
     layer = None
     for line in lines[start[0] + 1:end]:
         words = line.replace(";", " ").split()
@@ -108,10 +132,17 @@ def main():
                 counts["dropped layers"] += 1
             elif layer in lower and not overlaps(box, strip):
                 counts["covered"] += 1
+            elif join_pin(layer, box, pin_shapes, edge):
+                counts["joined to pins"] += 1
             else:
                 kept[layer].append(line.strip())
         else:
             raise SystemExit(f"cover_abstract: unread line in OBS: {line.strip()}")
+    for pin_layer, box, index, drawn in pin_shapes:
+        if box == drawn:
+            continue
+        indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+        lines[index] = indent + "RECT  %.3f %.3f %.3f %.3f ;" % box
 
     section = ["  OBS"]
     for name in args.routing_layers:
@@ -127,7 +158,7 @@ def main():
     written = sum(len(shapes) for shapes in kept.values()) + len(lower)
     print(f"cover_abstract: pins on the {edge} edge, {args.strip} um strip; {counts['read']} obstruction shapes "
           f"read, {counts['covered']} covered on {' '.join(lower)}, {counts['dropped layers']} on non-routing "
-          f"layers left out, {written} written")
+          f"layers left out, {counts['joined to pins']} joined to pin shapes, {written} written")
 
 
 if __name__ == "__main__":

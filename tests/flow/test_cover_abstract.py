@@ -98,3 +98,28 @@ def test_pins_on_two_edges_fail(tmp_path):
     result, _ = run(tmp_path, "19.916 5.0 20 5.024")
     assert result.returncode != 0
     assert "expected one edge" in result.stderr + result.stdout
+
+
+def test_pin_wire_on_the_pin_track_joins_the_pin(tmp_path):
+    # the pin's own wire, drawn as an obstruction over the pin on its track, becomes part of the pin; a shape
+    # on the same layer that is wider than the pin stays an obstruction
+    source = tmp_path / "in.lef"
+    target = tmp_path / "out.lef"
+    text = LEF.replace("{second}", "b").replace("{second_rect}", "12.0 0 12.024 0.084")
+    text = text.replace("      LAYER M6 ;\n        RECT  0 3 20 3.3 ;",
+                        "      LAYER M5 ;\n        RECT  2.0 0.016 2.024 0.131 ;\n        RECT  11.99 0.016 12.1 0.131 ;\n"
+                        "      LAYER M6 ;\n        RECT  0 3 20 3.3 ;\n        RECT  2.0 0.016 2.024 0.131 ;")
+    source.write_text(text)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(target), "--strip", "1.0",
+                             "--band-layer", "M6", "--routing-layers", *LAYERS],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    written = target.read_text()
+    assert "RECT  2.000 0.000 2.024 0.131 ;" in written
+    assert "RECT  12.0 0 12.024 0.084" in written
+    shapes = obstructions(written)
+    assert (2.0, 0.016, 2.024, 0.131) not in shapes["M5"]
+    assert (11.99, 0.016, 12.1, 0.131) in shapes["M5"]
+    # the same shape on another layer than the pin's stays an obstruction
+    assert (2.0, 0.016, 2.024, 0.131) in shapes["M6"]
+    assert "1 joined to pin shapes" in result.stdout
