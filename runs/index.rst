@@ -326,7 +326,7 @@ measured before the clock tree and routing.
      - the early model's 3,399.5 ps insertion delay made the tree meaningless; placement and congestion only
    * - top-4
      - opu_cluster
-     - global route passed, detailed route started (route-4 views, history memory under column 1)
+     - global route passed; detailed route stopped in its tenth iteration at 1,141 violations, 1,132 of them M5 end-of-line keep-outs at the partitions' pins (route-4 views, history memory under column 1)
      - -12.1 placed; -149.5 after the tree; -317.8 at global route
      - -24.8 placed; -28,383 after the tree
      - -87.9 after the tree; -43.4 at global route (138 hold buffers)
@@ -351,6 +351,16 @@ measured before the clock tree and routing.
      - 
      - 
      - open: 64 partition scan inputs behind the lockup latches; no divider register named any more
+   * - top function trial
+     - opu_cluster
+     - ``--only design,bench,coverage,mutants -j 4``, not a sign-off (16 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - design 14 of 14, bench 14 of 14, coverage 9 of 9 passed; mutants 22 of 30 (open, as before; control draw passed)
+
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

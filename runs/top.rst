@@ -485,3 +485,66 @@ reports/9_global_route_congestion.rpt, commit 6706f40)::
 
 The 10 markers are all at the history memory's west (pin) edge, between y = 138.5 and 191.0 um. No global-route
 picture of top-4 was made; the committed one is top-2's.
+
+top-4's detailed route, and the abstract's pin wires
+====================================================
+
+The detailed-routing stage of top-4 (flow/detail_route.tcl, 8 threads, alone on the machine but for short own
+checks and a function trial) reported these violation counts after its iterations (``DRT-0199 Number of
+violations``), with the iterations' times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 9
+   * - violations
+     - 17,511
+     - 3,408
+     - 2,573
+     - 1,195
+     - 1,141 each
+   * - time
+     - 66 min
+     - 87 min
+     - 44 min
+     - 28 min
+     - 7 to 12 min each
+
+The table of iterations 4 to 9 reads the same each time::
+
+    [INFO DRT-0199]   Number of violations = 1141.
+    Viol/Layer          M2     M3     M4     M5     M6
+    Short                2      2      2      2      1
+    eolKeepOut           0      0      0   1132      0
+
+Diagnosis. 1,132 of the 1,141 are M5 end-of-line keep-outs, which the router could not move in six
+iterations, so they lie against shapes it cannot change. The partition's abstract (route-4) has 348 M5 pin
+shapes, each 0.024 um wide and 0 to 0.084 um deep at the south edge, and 258 small M5 obstructions in the pin
+strip; 253 of these lie on a pin's own track and over it, from 0.016 to 0.131 um. They are the partition's
+wire into each pin, which OpenROAD's abstract draws as an obstruction. To the top's router each is another
+net's metal beyond the end of the wire that reaches the pin, inside the kit's M5 end-of-line keep-out (0.025
+um beyond the end). Eight partitions with about 140 such pins in use each give the thousand-odd markers.
+
+Fix (commit ab40a29). The cover step of the abstract (flow/cover_abstract.py) merges an obstruction that
+overlaps a signal pin shape on the same layer and track into the pin's shape, which it is in the layout; a
+shape wider than the pin, or on another layer, stays an obstruction. tests/flow/test_cover_abstract.py has a
+case for it, which fails on the previous script. The detailed route was stopped in its tenth iteration, since
+at 7 to 12 minutes an iteration its last (64th) would have come after this session's end; it saved no
+database. The partition's views are written again (only its views stage reads the script), and the top is
+built again from its floorplan on them (top-5); its result is not known here.
+
+The views stage run again on route-4 wrote an abstract of 120,159 bytes (132,831 before): ``cover_abstract:
+... 334 joined to pin shapes``, 39 M5 obstruction shapes left (258 small ones before, and the cover). The
+floorplan check with it (scripts/check_floorplan.py with ``--abstract``) passes: 572 M6 shapes in the
+abstract, 0 inside the free bands.
+
+The top's ECO stage was changed before it ever ran on a routed top (commit c5d837b): its setup repair first
+runs repair_design on the routed parasitics and keeps the buffers, since top-4's global-route stage ended with
+128 max-slew violations (up to 635 ps against 320 ps) after its setup repair on placement parasitics had
+removed 99 buffers, and the worst setup path (-317.8 ps, u_fabric_in.read_pointer to u_part4/in_data[11]) runs
+through one of those nets (an OA211x2 driving 60.6 fF at 500 ps of slew). Not yet run.

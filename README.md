@@ -15,7 +15,10 @@ edge, with long fabric wires detouring beside that memory, which stood in the di
 top-4 the memory stands in the spine under partition column 1, where the partitions' edges carry only control
 pins; top-4 is placed (-12.1 ps) and its tree is built (setup -149.5 ps, hold -87.9 ps, placement parasitics),
 and its global route passed with no overflow (setup -317.8 ps, hold -43.4 ps with global-route parasitics;
-top-3: -1,599.7 ps); its detailed route had just started when this was written (runs/top.rst). The RTL was frozen at commit e3f94d5;
+top-3: -1,599.7 ps). Its detailed route stalled at 1,141 violations from the fourth iteration on, 1,132 of them
+M5 end-of-line keep-outs against the partition's wires into its pins, which the abstract drew as obstructions; it
+was stopped in its tenth iteration. The abstract now joins those wires to the pin shapes (commit ab40a29), and
+the top is being built again on it from its floorplan (top-5, runs/top.rst). The RTL was frozen at commit e3f94d5;
 one change of the top's divider followed (RTL freeze).
 
 ![routed partition](runs/opu_part_routed.png)
@@ -33,7 +36,7 @@ is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views w
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route (its detailed route stalled on the abstract's pin wires); routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
 | hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine, **open** (ir-early-2) | route-3, ec5c585; ir-early-2, f9b5738 |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl); cluster **not measured** | route-3, ec5c585 |
