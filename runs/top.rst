@@ -548,3 +548,7 @@ runs repair_design on the routed parasitics and keeps the buffers, since top-4's
 128 max-slew violations (up to 635 ps against 320 ps) after its setup repair on placement parasitics had
 removed 99 buffers, and the worst setup path (-317.8 ps, u_fabric_in.read_pointer to u_part4/in_data[11]) runs
 through one of those nets (an OA211x2 driving 60.6 fF at 500 ps of slew). Not yet run.
+
+top-5 (the top on the views with the pin wires joined, from its floorplan; commit 3fce8ba): global placement
+setup -72.7 ps (TNS -5,126 ps), detailed placement -8.2 ps (TNS -16.2 ps), 75.9% utilization (top-4: -12.1 ps,
+TNS -24.8 ps). Its tree stage had started when this was written.
