@@ -314,7 +314,7 @@ measured before the clock tree and routing.
      - +1.9 (FF, sign-off)
      - 0
      - 0 (router and sign-off deck)
-     - route-3's flow rebuilt from synthesis; the same figures as route-3 in runs/signoff.csv (record unchanged); 28 checks pass, 53 min at 6 cores
+     - route-3's flow rebuilt from synthesis; the same figures as route-3 in runs/signoff.csv (record unchanged); 28 checks pass, 53 min at 6 cores; own checks on its final database: SLVT 5.34 %, 8 chains shift, skew 69.0 / 38.0 ps (SS / FF)
    * - top-4 early-view trial
      - opu_cluster
      - clock tree, stopped (placed partition's early views)
@@ -333,6 +333,24 @@ measured before the clock tree and routing.
      - 0 on the last route (3D), 10 markers of the 2D grid; 21 on the first
      - not run
      - 32,828 cells at synthesis; 76.5% after the tree
+   * - route-4 views again
+     - opu_part
+     - views stage only, with the pin wires joined to the pin shapes (commit ab40a29)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 334 shapes joined, 120,159 bytes of LEF (132,831 before); floorplan check with the abstract passes (0 M6 shapes in the bands)
+   * - top-5
+     - opu_cluster
+     - placed; clock tree running when recorded (top-4's flow on the rewritten views)
+     - -72.7 global placement; -8.2 placed
+     - -5,126 global placement; -16.2 placed
+     - not run
+     - not run
+     - not run
+     - 75.9 % utilization placed
    * - divider function runs
      - opu_cluster, opu_part
      - lock, design, bench, mutants and coverage on the RTL with the divider's constant bits

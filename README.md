@@ -32,29 +32,31 @@ one change of the top's divider followed (RTL freeze).
 Each figure names its run in runs/index.rst and the commit that holds that run's flow and record. route-3 is
 the partition's run on the current flow and its whole sign-off run; top-1 and top-2 are the top's runs on
 route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on route-3's covered abstract; route-4
-is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views with the history memory under column 1.
+is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views with the history memory under column 1;
+top-5 is top-4's flow on route-4's views written again with the pin wires joined to the pins.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route (its detailed route stalled on the abstract's pin wires); routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed; routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 |
 | hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine, **open** (ir-early-2) | route-3, ec5c585; ir-early-2, f9b5738 |
-| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl); cluster **not measured** | route-3, ec5c585 |
+| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster **not measured** | route-3, ec5c585; route-4, 542e1e4 |
 | power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
-| SLVT share | at most 28% | partition 5.34%; top 8.61% on the global-route netlist, routed top **not run** | route-3, ec5c585; top-2, 6068ab9 |
-| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass, reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, routed top **not run** | route-3, ec5c585; top-1, b69f3e3 |
+| SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, routed top **not run** | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9 |
+| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, routed top **not run** | route-3, ec5c585; route-4, 542e1e4; top-1, b69f3e3 |
 | memory test through the TAP | passes | passes on top-2's global-route netlist with the route-3 partition (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock; routed top **not run** | top-2, 6068ab9 |
 | DRC, LVS | clean | partition clean (sign-off); top **not run** | route-3, ec5c585 |
 | fabric input / output delay | 555 / 500 ps | constrained; early sign-off passes | CI, d244d29 |
 | norm-to-clip latency | at most 60 cycles | 44 | route-3 (bench in the sign-off run), ec5c585 |
 | throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle | route-3 (bench in the sign-off run), ec5c585 |
 | coverage | 90% lines and branches | partition 100% / 100%, top 100% / 99.5% | route-3, ec5c585; function.rst, 8cdd54c; top again on the divider change (divider function runs), b03ac33 |
-| mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 22 / 14, **open** | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33 |
+| mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 22 / 14, **open** | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba |
 | cells per partition | about 28,000 | 70,884 at synthesis (66,760 without buffers and ties, sign-off), **open** | route-3, ec5c585 |
 | cells, top | about 16,000 | 32,828 at synthesis (32,917 before the divider change), **open** | top-4, b03ac33 |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
-Open beyond the table: the top's routing, GDS and whole sign-off run; flat timing; the cluster's skew; the top's
+Open beyond the table: the top's routing (top-5 on the abstract with the pin wires joined is in its flow), GDS
+and whole sign-off run; the top's ECO stage, changed in c5d837b, has never run; flat timing; the cluster's skew; the top's
 IR drop at the measured power; and the equiv and rtl findings of the trial sign-off run on the top's global
 route (the partitions' 64 scan inputs; the 28 divider registers are no longer named in a trial rtl run on
 top-4's tree, runs/top.rst).
