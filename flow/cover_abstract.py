@@ -12,7 +12,10 @@ opu_part, which the top's router then loads eight times over. This rewrites the 
 - a kept shape that overlaps a signal pin's shape on the same layer and runs on the same track (the pin's own
   wire, which OpenROAD's abstract draws as an obstruction) joins the pin's shape instead. As an obstruction it
   stood beside the end of every top wire that reached the pin: top-4's detailed route kept 1,132 M5
-  end-of-line keep-out violations through its fourth to seventh iterations.
+  end-of-line keep-out violations through its fourth to seventh iterations. Only the part of the wire
+  inside the pin strip joins the pin; the rest stays an obstruction (covered below the band layer). Joined
+  whole, wires that run on into the partition made pins up to 6.4 um deep, and top-5's global router
+  reached 144 such pins in the top's blocked area beyond the strip (487 overflows of zero capacity).
 
 Pins, size and class are copied unchanged. Usage:
 
@@ -52,8 +55,22 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def clip(box, area):
+    """The part of box inside area, or None."""
+    part = (max(box[0], area[0]), max(box[1], area[1]), min(box[2], area[2]), min(box[3], area[3]))
+    return part if part[0] < part[2] and part[1] < part[3] else None
+
+
+def beyond(box, strip, edge):
+    """The part of box past the inner side of the pin strip, or None."""
+    inner = {"south": (box[0], strip[3], box[2], box[3]), "north": (box[0], box[1], box[2], strip[1]),
+             "west": (strip[2], box[1], box[2], box[3]), "east": (box[0], box[1], strip[0], box[3])}[edge]
+    return clip(box, inner)
+
+
 def join_pin(layer, box, pin_shapes, edge):
-    """Join an obstruction shape to the signal pin shape that it overlaps on the same layer and track."""
+    """Join an obstruction shape (its part inside the pin strip) to the signal pin shape that it overlaps on
+    the same layer and track."""
     along = (0, 2) if edge in ("south", "north") else (1, 3)
     for shape in pin_shapes:
         pin_layer, pin = shape[0], shape[1]
@@ -132,8 +149,11 @@ def main():
                 counts["dropped layers"] += 1
             elif layer in lower and not overlaps(box, strip):
                 counts["covered"] += 1
-            elif join_pin(layer, box, pin_shapes, edge):
+            elif clip(box, strip) and join_pin(layer, clip(box, strip), pin_shapes, edge):
                 counts["joined to pins"] += 1
+                rest = beyond(box, strip, edge)
+                if rest and layer not in lower:
+                    kept[layer].append("RECT  %.3f %.3f %.3f %.3f ;" % rest)
             else:
                 kept[layer].append(line.strip())
         else:

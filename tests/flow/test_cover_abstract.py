@@ -123,3 +123,25 @@ def test_pin_wire_on_the_pin_track_joins_the_pin(tmp_path):
     # the same shape on another layer than the pin's stays an obstruction
     assert (2.0, 0.016, 2.024, 0.131) in shapes["M6"]
     assert "1 joined to pin shapes" in result.stdout
+
+
+def test_pin_wire_joins_the_pin_only_inside_the_strip(tmp_path):
+    # a pin wire that runs on into the partition joins the pin up to the strip's inner side (1.0 um); the pin
+    # must not reach into the area that the cover and the top's blockages close
+    source = tmp_path / "in.lef"
+    target = tmp_path / "out.lef"
+    text = LEF.replace("{second}", "b").replace("{second_rect}", "12.0 0 12.024 0.084")
+    text = text.replace("      LAYER M6 ;\n        RECT  0 3 20 3.3 ;",
+                        "      LAYER M5 ;\n        RECT  2.0 0.016 2.024 6.4 ;\n"
+                        "      LAYER M6 ;\n        RECT  0 3 20 3.3 ;")
+    source.write_text(text)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(target), "--strip", "1.0",
+                             "--band-layer", "M6", "--routing-layers", *LAYERS],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    written = target.read_text()
+    assert "RECT  2.000 0.000 2.024 1.000 ;" in written
+    assert "2.024 6.4" not in written.split("  OBS")[0]
+    shapes = obstructions(written)
+    assert shapes["M5"] == [(0.0, 1.0, 20.0, 10.0)]
+    assert "1 joined to pin shapes" in result.stdout
