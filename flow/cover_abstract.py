@@ -15,7 +15,7 @@ opu_part, which the top's router then loads eight times over. This rewrites the 
   end-of-line keep-out violations through its fourth to seventh iterations. Only the part of the wire
   inside the pin strip joins the pin; the rest stays an obstruction (covered below the band layer). Joined
   whole, wires that run on into the partition made pins up to 6.4 um deep, and top-5's global router
-  reached 144 such pins in the top's blocked area beyond the strip (487 overflows of zero capacity).
+  reached such pins (82 reach beyond the strip) in the top's blocked area (473 overflows at zero capacity).
 
 Pins, size and class are copied unchanged. Usage:
 
