@@ -503,3 +503,18 @@ proc ungated_buffer {net} {
   }
   return ""
 }
+
+# Reading the constraints also sources the platform's wire estimate, whose clock wires (51 ohm/um) are 2.7
+# times as resistive as M5's, on which the tree is built and balanced (set_wire_rc -clock -layer M5 in
+# the tree stage). Repair after the tree then timed a clock that is not there: on top-5's tree database the
+# top's registers were clocked from 603 to 740 ps at FF with the platform's estimate and from 510 to 549 ps
+# with M5's (hold WNS -143.0 ps in the stage's report, -48.7 ps with M5's), and the hold repairs put in 5,397
+# and then 2,459 buffers, whose wires crowded the global route. Each reading of the constraints in the top's
+# tree and global-route stages is therefore followed by M5's clock estimate.
+if {![llength [info commands platform_read_constraints]]} {
+  rename read_constraints platform_read_constraints
+  proc read_constraints {args} {
+    platform_read_constraints {*}$args
+    set_wire_rc -clock -layer M5
+  }
+}
