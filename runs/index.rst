@@ -344,12 +344,30 @@ measured before the clock tree and routing.
      - 334 shapes joined, 120,159 bytes of LEF (132,831 before); floorplan check with the abstract passes (0 M6 shapes in the bands)
    * - top-5
      - opu_cluster
-     - placed; clock tree running when recorded (top-4's flow on the rewritten views)
-     - -72.7 global placement; -8.2 placed
-     - -5,126 global placement; -16.2 placed
+     - global route stopped in its last route's 45th extra iteration (pins joined too deep in the views)
+     - -72.7 global placement; -8.2 placed; -114.1 after the tree; -148.2 after the global route's setup repair
+     - -5,126 global placement; -16.2 placed; -11,180 after the tree
+     - -143.0 after the tree (5,397 hold buffers, RSZ-0060); -30.3 after the global route's hold repair (2,459 hold buffers)
+     - 487 on the first route, 473 of them in grid cells of zero capacity (466 within 8 um inside the south partitions' pin edges)
      - not run
-     - not run
-     - not run
+     - 75.9 % utilization placed, 76.5 % after the tree; early IR at the top's own cells 2.66 % VDD, 2.77 % VSS (vectorless partitions)
+   * - route-4 views, strip-clipped joins
+     - opu_part
+     - views stage only: a pin wire joins its pin only inside the 1 um pin strip (commit ea100fc)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see runs/top.rst (top-5's global route)
+   * - top-6
+     - opu_cluster
+     - top-5's flow on the views with strip-clipped joins, from the floorplan; tree and global-route repairs with M5's clock estimate (commits ea100fc, 6ef3328)
+     - -90.5 global placement; -15.3 placed
+     - -4,204 global placement; -15.3 placed
+     - see runs/top.rst
+     - see runs/top.rst
+     - see runs/top.rst
      - 75.9 % utilization placed
    * - divider function runs
      - opu_cluster, opu_part

@@ -552,3 +552,71 @@ through one of those nets (an OA211x2 driving 60.6 fF at 500 ps of slew). Not ye
 top-5 (the top on the views with the pin wires joined, from its floorplan; commit 3fce8ba): global placement
 setup -72.7 ps (TNS -5,126 ps), detailed placement -8.2 ps (TNS -16.2 ps), 75.9% utilization (top-4: -12.1 ps,
 TNS -24.8 ps). Its tree stage had started when this was written.
+
+top-5's global route, and pins joined too deep
+----------------------------------------------
+
+top-5's tree stage (``make opu_cluster``, commit 3fce8ba for the flow): trunk of 8 repeaters and 4 taps, 1,889
+delay cells on the register tree, partition pins at 600.4 ps and top registers at 886.8 ps after balancing (gap
+-3.9 ps; top-4: 622.6 and 889.6 ps, gap 15.4 ps). Setup repair after the tree left -115.9 ps (419 endpoints,
+worst a fabric-input clock-gate enable); hold repair found 14,991 endpoints at -192.6 ps (worst a fabric-input
+entry register) and stopped at the buffer limit (RSZ-0060) with 5,397 hold buffers at -142.9 ps::
+
+    8_clock_tree: setup WNS -114.1 ps, TNS -11180.1 ps, hold WNS -143.0 ps, skew 10036.8 ps, cell area 207645 um2, utilization 76.5 %
+
+The global-route stage, run again from the tree in this session (the first try had died with the previous
+session), repaired 131 slew and 1 capacitance violations (84 buffers); setup repair on placement parasitics
+removed 261 buffers and ended at -148.2 ps with 173 endpoints (RSZ-0062); hold repair found 2,837 endpoints and
+inserted 2,459 hold buffers, ending at -30.3 ps (RSZ-0064; top-4: 138 buffers). Its last route (up to 100 extra
+iterations) had passed 45 extra iterations in 55 minutes, about 1.2 minutes each (top-4's whole last route:
+15.5 minutes), when it was stopped.
+
+Cause. The report of the stage's first route (reports/9_global_route_congestion.rpt) lists 487 overflowing
+grid cells against top-4's 21; 473 of them have a capacity of 0 (usage 1 or 2), and 466 of those lie from
+y = 122.0 to 128.3 um, inside the south partitions (y = 1.08 to 129.87 um, pins on their north edge), below the
+1 um pin strip where the top's routing blockages close M1 to M5. The sources are mostly partition input nets
+(227 of the zero-capacity cells name a ``part_in_data`` net). The abstract of the previous stop joined every
+obstruction shape on a pin's track that overlapped the pin into the pin, whole: 82 of the 348 signal pins then
+reached beyond the 1 um strip, 18 of them 5.5 to 6.4 um deep, where the partition's own wire runs on into the
+block. The global router took access to those pins inside the blocked area, where no capacity is left, so the
+overflow could not go.
+
+Fix (commits ea100fc and the note after it). flow/cover_abstract.py joins only the part of such a wire that lies
+inside the pin strip; the rest stays an obstruction (covered below the band layer). A new case in
+tests/flow/test_cover_abstract.py (a wire to 6.4 um becomes a pin to the 1.0 um strip edge) fails on the
+previous script and passes on this one. The partition's views stage and the top from its floorplan are built
+again (top-6); top-5 left no global-route database.
+
+The views stage on route-4 with the clipped joins: ``cover_abstract: pins on the south edge, 1.0 um strip;
+2582546 obstruction shapes read, 2528116 covered on M1 M2 M3 M4 M5, 52584 on non-routing layers left out, 334
+joined to pin shapes, 1517 written``; 120,159 bytes of LEF, and no signal pin reaches beyond 1.0 um (the
+deepest pin ends at the strip edge). The three timing models were written again, each in a session of its
+own, as before.
+
+The clock estimate after the tree
+---------------------------------
+
+Probe (openroad on a copy of top-5's tree database, both closure corners loaded as in the flow, placement
+parasitics; clock arrival at each of the top's 9,850 register clock pins measured midway between early and
+late, as the port-budget helper of the constraints measures it): with the platform's wire estimate, which
+the stage reads again with the constraints after the tree (clock wires at 51.4 ohm/um, setRC.tcl), the top's
+registers were clocked from 912.0 to 1,012.9 ps at SS and from 603.0 to 740.0 ps at FF (standard deviation
+27.6 ps at FF); with M5's estimate (19.3 ohm/um), on which the tree was built and its branches balanced, from
+777.6 to 863.6 ps at SS and 509.9 to 549.2 ps at FF (5.1 ps). The same database read hold WNS -143.0 ps (TNS
+-24,780 ps) in the stage's own report and -48.7 ps (TNS -2,781 ps) with M5's estimate. A probe at FF alone
+with the platform's estimate put the worst fabric-input entry register (u_fabric_in.g_entry[1].g_slice[0])
+150 ps after the register that the input budgets count from; the hold repair had strung three hold buffers in
+front of that register's input bit.
+
+So the tree stage's and the global-route stage's repairs timed a clock 2.7 times as resistive as the one
+built: the tree stage's hold repair put in 5,397 buffers and stopped at the buffer limit, and the global
+route's another 2,459, around the fabric input entries, whose wires crowded the route. The routed clock is
+extracted at sign-off and in the ECO, so only these two stages' repairs were misled.
+
+Fix (commit 6ef3328): the top's tree and global-route hooks follow every reading of the constraints with
+``set_wire_rc -clock -layer M5``. The partition's stages are unchanged (its sign-off passes).
+
+top-6 (the top on the views with strip-clipped joins, rebuilt from its floorplan; commits ea100fc and
+6ef3328): global placement -90.5 ps (TNS -4,204 ps), detailed placement -15.3 ps (TNS -15.3 ps) at 75.9%
+utilization. The make run was stopped as its tree stage began, the hooks above were committed, and it went on
+from the tree.
