@@ -363,12 +363,12 @@ measured before the clock tree and routing.
    * - top-6
      - opu_cluster
      - top-5's flow on the views with strip-clipped joins, from the floorplan; tree and global-route repairs with M5's clock estimate (commits ea100fc, 6ef3328)
-     - -90.5 global placement; -15.3 placed
-     - -4,204 global placement; -15.3 placed
-     - see runs/top.rst
-     - see runs/top.rst
-     - see runs/top.rst
-     - 75.9 % utilization placed
+     - -90.5 global placement; -15.3 placed; -155.9 after the tree; -163.6 after the global route's setup repair (placement parasitics)
+     - -4,204 global placement; -15.3 placed; -6,174 after the tree
+     - -24.6 after the tree (5,433 hold buffers, RSZ-0060; 4,557 on scan inputs); +9.8 after the global route's hold repair (4,372 hold buffers)
+     - 29 on the first route (GRT-0096 table); last route in its extra iterations when recorded
+     - not run
+     - 75.9 % utilization placed, 76.3 % after the tree
    * - divider function runs
      - opu_cluster, opu_part
      - lock, design, bench, mutants and coverage on the RTL with the divider's constant bits

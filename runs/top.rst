@@ -620,3 +620,39 @@ top-6 (the top on the views with strip-clipped joins, rebuilt from its floorplan
 6ef3328): global placement -90.5 ps (TNS -4,204 ps), detailed placement -15.3 ps (TNS -15.3 ps) at 75.9%
 utilization. The make run was stopped as its tree stage began, the hooks above were committed, and it went on
 from the tree.
+
+top-6's tree and global route
+-----------------------------
+
+The tree (commit 6ef3328): 1,864 delay cells on the register tree; leaf means 814.0 to 862.7 ps at SS and
+513.2 to 545.2 ps at FF after balancing; partition pins at 622.3 ps, top registers at 891.7 ps (gap 13.0 ps).
+Setup repair after the tree from 940 endpoints to -157.6 ps (281 endpoints, worst the fabric-input clock-gate
+enable u_fabric_in.g_entry[0].g_slice[2].u_clock_gate.u_icg/ENA). Hold repair found 9,984 endpoints at -107.6 ps
+(TNS -119,419 ps; top-5: 14,991 at -192.6 ps) and stopped at the buffer limit with 5,433 hold buffers at -24.6 ps
+(top-5: -142.9 ps)::
+
+    8_clock_tree: setup WNS -155.9 ps, TNS -6174.4 ps, hold WNS -24.6 ps, skew 10028.3 ps, cell area 207294 um2, utilization 76.3 %
+
+Where the tree's hold buffers went (an odb census of a copy of the tree database: each chain of hold buffers
+followed to the pin it feeds): 4,557 of the 5,433 feed a scan input (SI) of an SDFHx1, 691 a data input, and
+the rest other cells. The hold misses are thus mostly the shift paths between neighbouring flops of a chain,
+which the flow times with scan_en free, each checked with the stage's hold margin of 15 ps on top of the
+clock's 10 ps hold uncertainty.
+
+The global-route stage: first route (10 extra iterations, 7 min 1 s) with 29 overflow in its GRT-0096 table
+(top-5: 487 listed in its congestion report; top-4: 21). repair_design: 111 slew violations, 102 buffers.
+Setup repair on placement parasitics from -163.4 ps (345 endpoints) to -163.6 ps (221 endpoints), the same
+clock-gate enable worst. Hold repair from 4,473 endpoints at -26.6 ps to +9.8 ps with 4,372 hold buffers. The
+last route (up to 100 extra iterations) ran at 1 to 1.6 minutes an iteration.
+
+The worst setup path (probe on a copy of top-6's tree database, both corners, M5's clock estimate, placement
+parasitics; SS) starts at the input port fab_in_valid and ends at the enable of a fabric-input slice clock
+gate (u_fabric_in.g_entry[0].g_slice[2].u_clock_gate.u_icg/ENA), -163.4 ps. The input budget counts 555 ps
+from the register chosen as the mean arrival (u_norm_unit.u_second_adder.stage_bigger[10], clocked at 904.1
+ps), while the clock gate, which heads a gated branch of about 300 ps, is clocked at 595.5 ps: the gate loses
+about 308 ps against the budget's reference, and the path (an input buffer, an AND, an AO21 and four buffers across the die,
+about 325 ps) does not fit. The next endpoints are further slice gate enables (-122.7, -102.6, -102.3 and
+-98.3 ps), u_fabric_in.pass_end (-113.4 ps), scan inputs in the fabric output buffer (-112.7 ps) and the
+partitions' bist_mode pins (-94.3 ps). A fabric input that reaches a clock gate's enable without a register
+cannot meet the 555 ps budget while the gate sits at the head of a 300 ps branch; whether to register
+fab_in_valid ahead of the gates (one cycle) or to clock the gates later in the tree is open.

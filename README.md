@@ -17,9 +17,15 @@ pins; top-4 is placed (-12.1 ps) and its tree is built (setup -149.5 ps, hold -8
 and its global route passed with no overflow (setup -317.8 ps, hold -43.4 ps with global-route parasitics;
 top-3: -1,599.7 ps). Its detailed route stalled at 1,141 violations from the fourth iteration on, 1,132 of them
 M5 end-of-line keep-outs against the partition's wires into its pins, which the abstract drew as obstructions; it
-was stopped in its tenth iteration. The abstract now joins those wires to the pin shapes (commit ab40a29), and
-the top is being built again on it from its floorplan (top-5, runs/top.rst). The RTL was frozen at commit e3f94d5;
-one change of the top's divider followed (RTL freeze).
+was stopped in its tenth iteration. The abstract now joins those wires to the pin shapes (commit ab40a29), but
+joined whole they made some pins up to 6.4 um deep, and top-5's global route overflowed where the top blocks
+the partitions; the joins now stop at the 1 um pin strip (ea100fc). The top's tree and global-route repairs
+had also timed the clock with the platform's wire estimate, 2.7 times as resistive as the M5 tree's (603 to
+740 ps at FF against 510 to 549 ps), and now use M5's (6ef3328). top-6 is the top rebuilt on both changes:
+placed at -15.3 ps, tree at setup -155.9 ps and hold -24.6 ps, and in its global route when this was written
+(runs/top.rst). The worst setup path runs from the fab_in_valid port into a fabric-input clock gate's enable
+(-163.4 ps), which the RTL drives without a register. The RTL was frozen at commit e3f94d5; one change of the
+top's divider followed (RTL freeze).
 
 ![routed partition](runs/opu_part_routed.png)
 
@@ -33,13 +39,14 @@ Each figure names its run in runs/index.rst and the commit that holds that run's
 the partition's run on the current flow and its whole sign-off run; top-1 and top-2 are the top's runs on
 route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on route-3's covered abstract; route-4
 is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views with the history memory under column 1;
-top-5 is top-4's flow on route-4's views written again with the pin wires joined to the pins.
+top-5 is top-4's flow on route-4's views written again with the pin wires joined to the pins; top-6 is top-5's
+flow on views whose joins stop at the pin strip, with the tree's and global route's repairs on M5's clock estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed; routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 |
-| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
-| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine, **open** (ir-early-2) | route-3, ec5c585; ir-early-2, f9b5738 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed, -114.1 ps after the tree (global route stopped: pins joined too deep); top-6 -15.3 ps placed, -155.9 ps after the tree, -163.6 ps after the global route's setup repair (worst: fab_in_valid into a clock gate's enable); routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 and 9d17548; top-6, see runs/index.rst |
+| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40 |
+| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition), **open** | route-3, ec5c585; ir-early-2, f9b5738; top-5 early IR, c0a809c |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster **not measured** | route-3, ec5c585; route-4, 542e1e4 |
 | power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
 | SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, routed top **not run** | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9 |
@@ -55,7 +62,7 @@ top-5 is top-4's flow on route-4's views written again with the pin wires joined
 | cells, top | about 16,000 | 32,828 at synthesis (32,917 before the divider change), **open** | top-4, b03ac33 |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
-Open beyond the table: the top's routing (top-5 on the abstract with the pin wires joined is in its flow), GDS
+Open beyond the table: the top's routing (top-6 is in its flow), GDS
 and whole sign-off run; the top's ECO stage, changed in c5d837b, has never run; flat timing; the cluster's skew; the top's
 IR drop at the measured power; and the equiv and rtl findings of the trial sign-off run on the top's global
 route (the partitions' 64 scan inputs; the 28 divider registers are no longer named in a trial rtl run on
