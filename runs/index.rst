@@ -366,9 +366,9 @@ measured before the clock tree and routing.
      - -90.5 global placement; -15.3 placed; -155.9 after the tree; -163.6 after the global route's setup repair (placement parasitics)
      - -4,204 global placement; -15.3 placed; -6,174 after the tree
      - -24.6 after the tree (5,433 hold buffers, RSZ-0060; 4,557 on scan inputs); +9.8 after the global route's hold repair (4,372 hold buffers)
-     - 29 on the first route (GRT-0096 table); last route in its extra iterations when recorded
-     - not run
-     - 75.9 % utilization placed, 76.3 % after the tree
+     - 29 on the first route (GRT-0096 table); 0 on the last (47 extra iterations, 63 min), 11 markers of the 2D grid
+     - detailed route running at 14 threads when recorded
+     - 75.9 % utilization placed, 76.3 % after the tree, 76.5 % after the global route; the global-route stage's own report (-1,712.3 ps setup, -652.1 ps hold on global-route parasitics) shows stage delays of up to 1.3 ns on 100 um nets, cause not found
    * - divider function runs
      - opu_cluster, opu_part
      - lock, design, bench, mutants and coverage on the RTL with the divider's constant bits

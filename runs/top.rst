@@ -656,3 +656,19 @@ about 325 ps) does not fit. The next endpoints are further slice gate enables (-
 partitions' bist_mode pins (-94.3 ps). A fabric input that reaches a clock gate's enable without a register
 cannot meet the 555 ps budget while the gate sits at the head of a 300 ps branch; whether to register
 fab_in_valid ahead of the gates (one cycle) or to clock the gates later in the tree is open.
+
+top-6's last global route converged: 47 extra iterations, 1 h 3 min 26 s, 0 overflow in its GRT-0096 table
+(M2 38.4%, M4 36.6%, M6 21.1% used), 11 markers of the 2D grid, 1 h 53 min for the stage in all. The stage
+passed and saved 9_global_route.odb::
+
+    9_global_route: setup WNS -1712.3 ps, TNS -231338.8 ps, hold WNS -652.1 ps, skew 10030.7 ps, cell area 207771 um2, utilization 76.5 %, overflow 0
+
+These slacks come from global-route parasitics and do not look like the layout. The worst path
+(reports/9_global_route.rpt, u_norm_unit.coefficient[11] to u_part3/in_data[27]) gives 1,306.7 ps to one
+BUFx6f stage whose net (net22191) has two pins 100.8 um apart and 116.8 um of guides on M1 to M3. The same
+path gives 289.5 ps to a clock tree stage whose net spans 7.2 um (11.4 um of guides), and 563.7 ps to a leaf
+buffer of the tree whose net spans 30.8 um. At the platform's M2 figures (46 ohm and 0.18 fF a micron) the first
+net is about 4.7 kohm and 19 fF. top-4's stage read -317.8 ps with the same script. Two probes on the saved database
+(estimate_parasitics -global_routing after the flow's constraints, SS alone, one with M5's clock estimate and
+one without) both read -1,712.3 ps and 1,306.7 ps on that stage, with 20.3 fF of wire on the net, so the clock
+estimate change does not cause it. The cause had not been found when this was written. The detailed route started at once, and its extraction will give the timing.

@@ -22,8 +22,8 @@ joined whole they made some pins up to 6.4 um deep, and top-5's global route ove
 the partitions; the joins now stop at the 1 um pin strip (ea100fc). The top's tree and global-route repairs
 had also timed the clock with the platform's wire estimate, 2.7 times as resistive as the M5 tree's (603 to
 740 ps at FF against 510 to 549 ps), and now use M5's (6ef3328). top-6 is the top rebuilt on both changes:
-placed at -15.3 ps, tree at setup -155.9 ps and hold -24.6 ps, and in its global route when this was written
-(runs/top.rst). The worst setup path runs from the fab_in_valid port into a fabric-input clock gate's enable
+placed at -15.3 ps, tree at setup -155.9 ps and hold -24.6 ps, global route with no overflow, and in its
+detailed route when this was written (runs/top.rst). The worst setup path runs from the fab_in_valid port into a fabric-input clock gate's enable
 (-163.4 ps), which the RTL drives without a register. The RTL was frozen at commit e3f94d5; one change of the
 top's divider followed (RTL freeze).
 
