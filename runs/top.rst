@@ -564,8 +564,7 @@ entry register) and stopped at the buffer limit (RSZ-0060) with 5,397 hold buffe
 
     8_clock_tree: setup WNS -114.1 ps, TNS -11180.1 ps, hold WNS -143.0 ps, skew 10036.8 ps, cell area 207645 um2, utilization 76.5 %
 
-The global-route stage, run again from the tree in this session (the first try had died with the previous
-session), repaired 131 slew and 1 capacitance violations (84 buffers); setup repair on placement parasitics
+The global-route stage, run again from the tree (its first run had been cut off before it saved), repaired 131 slew and 1 capacitance violations (84 buffers); setup repair on placement parasitics
 removed 261 buffers and ended at -148.2 ps with 173 endpoints (RSZ-0062); hold repair found 2,837 endpoints and
 inserted 2,459 hold buffers, ending at -30.3 ps (RSZ-0064; top-4: 138 buffers). Its last route (up to 100 extra
 iterations) had passed 45 extra iterations in 55 minutes, about 1.2 minutes each (top-4's whole last route:
