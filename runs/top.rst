@@ -597,7 +597,7 @@ The clock estimate after the tree
 
 Probe (openroad on a copy of top-5's tree database, both closure corners loaded as in the flow, placement
 parasitics; clock arrival at each of the top's 9,850 register clock pins measured midway between early and
-late, as the port-budget helper of the constraints measures it): with the platform's wire estimate, which
+late, as the port-budget procedure of the constraints measures it): with the platform's wire estimate, which
 the stage reads again with the constraints after the tree (clock wires at 51.4 ohm/um, setRC.tcl), the top's
 registers were clocked from 912.0 to 1,012.9 ps at SS and from 603.0 to 740.0 ps at FF (standard deviation
 27.6 ps at FF); with M5's estimate (19.3 ohm/um), on which the tree was built and its branches balanced, from
