@@ -671,3 +671,8 @@ net is about 4.7 kohm and 19 fF. top-4's stage read -317.8 ps with the same scri
 (estimate_parasitics -global_routing after the flow's constraints, SS alone, one with M5's clock estimate and
 one without) both read -1,712.3 ps and 1,306.7 ps on that stage, with 20.3 fF of wire on the net, so the clock
 estimate change does not cause it. The cause had not been found when this was written. The detailed route started at once, and its extraction will give the timing.
+
+A scratch tree stage on top-6's placement with the top's hold margin at 5 ps in place of 15 (a copy of the
+flow, results not kept) built the same tree and found 8,623 hold endpoints in place of 9,984; its hold repair
+still stopped at the buffer limit with 5,433 buffers at -24.6 ps. The margin is not what fills the buffer
+budget; the shift paths between neighbouring flops under different leaves are.
