@@ -360,6 +360,24 @@ measured before the clock tree and routing.
      - 
      - 
      - see runs/top.rst (top-5's global route)
+   * - ir-early on top-5
+     - opu_cluster
+     - ``make ir-early`` on top-5's detailed placement (commit c0a809c records it)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.66 % VDD, 2.77 % VSS at the top's own cells (268.7 mW a partition, vectorless); above the 1.6 % share; map runs/opu_cluster_ir_early.png
+   * - clock-estimate probe on top-5's tree
+     - opu_cluster
+     - openroad on a copy of top-5's tree database, both corners, placement parasitics; not a flow stage
+     - 
+     - 
+     - -143.0 with the platform's clock estimate (the stage's report), -48.7 with M5's
+     - 
+     - 
+     - register clock arrivals at FF 603.0 to 740.0 ps (platform) against 509.9 to 549.2 ps (M5); led to commit 6ef3328
    * - top-6
      - opu_cluster
      - top-5's flow on the views with strip-clipped joins, from the floorplan; tree and global-route repairs with M5's clock estimate (commits ea100fc, 6ef3328)
@@ -369,6 +387,33 @@ measured before the clock tree and routing.
      - 29 on the first route (GRT-0096 table); 0 on the last (47 extra iterations, 63 min), 11 markers of the 2D grid
      - detailed route running at 14 threads when recorded
      - 75.9 % utilization placed, 76.3 % after the tree, 76.5 % after the global route; the global-route stage's own report (-1,712.3 ps setup, -652.1 ps hold on global-route parasitics) shows stage delays of up to 1.3 ns on 100 um nets, cause not found
+   * - hold-margin trial on top-6's placement
+     - opu_cluster
+     - tree stage in a scratch copy of the flow with the top's hold margin at 5 ps; results not kept
+     - -155.9 after the tree
+     - 
+     - -24.6 after the tree; 8,623 hold endpoints (9,984 at 15 ps), 5,433 buffers, buffer limit reached
+     - 
+     - 
+     - the margin does not decide the buffer count; recorded in runs/top.rst
+   * - global-route parasitics probe on top-6
+     - opu_cluster
+     - estimate_parasitics -global_routing on top-6's global-route database, SS, with and without M5's clock estimate
+     - -1,712.3 both
+     - 
+     - 
+     - 
+     - 
+     - 1,306.7 ps on one stage whose net is 100.8 um long with 20.3 fF of wire; cause not found
+   * - CI on 9d17548
+     - all
+     - .ci/run on a clean clone with an empty HOME, beside the top's flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 3,166 s
    * - divider function runs
      - opu_cluster, opu_part
      - lock, design, bench, mutants and coverage on the RTL with the divider's constant bits

@@ -115,5 +115,6 @@ the top's own cells is:
 The first grid could not carry the current: a 50 um stretch of a 1.6 um M9 strap is 31 squares. M8 and M9
 carry no signals at the top, so they are now covered by straps of the layers' widest 2.0 um (pdngen refused a
 7 um strap, PDN-0107). The third row is ``make ir-early`` run again on top-5's detailed placement (drop at the
-partitions' centre nodes 18.8% VDD, 19.4% VSS, as above). All figures stand above the top's 1.6% share, at an estimated power that the sign-off
+partitions' centre nodes 18.8% VDD, 19.4% VSS, as above); runs/opu_cluster_ir_early.png is its VDD map
+(scripts/ir_map.py, full red at 10%). All figures stand above the top's 1.6% share, at an estimated power that the sign-off
 workload has yet to replace. The partition's own drop is not part of this analysis.

@@ -31,7 +31,7 @@ top's divider followed (RTL freeze).
 
 ![placed top (top-4, history memory under column 1), M7 to M9 hidden](runs/opu_cluster_placed.png)
 
-![top-2 after global route (cells and grid; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route.png)
+![top-6 after global route (cells and grid; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route.png)
 
 ## Targets
 
@@ -46,7 +46,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 |---|---|---|---|
 | setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed, -114.1 ps after the tree (global route stopped: pins joined too deep); top-6 -15.3 ps placed, -155.9 ps after the tree, -163.6 ps after the global route's setup repair (worst: fab_in_valid into a clock gate's enable); routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 and 9d17548; top-6, 0fcf3e3 |
 | hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-6, 0fcf3e3 |
-| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition), **open** | route-3, ec5c585; ir-early-2, f9b5738; top-5 early IR, c0a809c |
+| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition; map runs/opu_cluster_ir_early.png), **open** | route-3, ec5c585; ir-early-2, f9b5738; ir-early on top-5, c0a809c |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster **not measured** | route-3, ec5c585; route-4, 542e1e4 |
 | power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
 | SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, routed top **not run** | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9 |
