@@ -103,12 +103,13 @@ if {![llength [info commands resizer_repair_design]]} {
 }
 
 # the ECO's route of the touched nets walks the whole top, like the detailed-routing stage (the partition's ECO
-# route took as long per iteration as its first detailed route), and nothing runs beside it, so it gets the
-# same fourteen threads as that stage and ends after the same ten iterations
+# route took as long per iteration as its first detailed route); it gets ten threads, which leaves five cores
+# for checks of the routed database run beside it, pinned so that the run repeats, and ends after the same ten
+# iterations as that stage
 if {![llength [info commands router_detailed_route]]} {
   rename detailed_route router_detailed_route
   proc detailed_route {args} {
-    set_thread_count 14
+    set_thread_count 10
     set index [lsearch -exact $args -droute_end_iter]
     if {$index >= 0} { set args [lreplace $args $index [expr {$index + 1}]] }
     router_detailed_route -droute_end_iter 10 {*}$args
