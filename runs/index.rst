@@ -385,8 +385,17 @@ measured before the clock tree and routing.
      - -4,204 global placement; -15.3 placed; -6,174 after the tree
      - -24.6 after the tree (5,433 hold buffers, RSZ-0060; 4,557 on scan inputs); +9.8 after the global route's hold repair (4,372 hold buffers)
      - 29 on the first route (GRT-0096 table); 0 on the last (47 extra iterations, 63 min), 11 markers of the 2D grid
-     - detailed route running at 14 threads when recorded
+     - detailed route (14 threads, commit 1cae3de): 0 violations after 7 iterations, 2 h 56 min
      - 75.9 % utilization placed, 76.3 % after the tree, 76.5 % after the global route; the global-route stage's own report (-1,712.3 ps setup, -652.1 ps hold on global-route parasitics) shows stage delays of up to 1.3 ns on 100 um nets, cause not found
+   * - top-6 scratch final and trial sign-off
+     - opu_cluster
+     - final and GDS of top-6's detailed route in a scratch folder (no ECO); ``--only logic,layout,decks,timing``, not a record
+     - -1,930.8 SS (RCX), 799 endpoints; flat -1,971.4 SS, -1,432.0 FF
+     - -255,258 (flow report)
+     - -771.7 SS (2,259 endpoints); flat -1,480.4 SS, -1,133.5 FF
+     - 0 (detailed route)
+     - drc: see runs/top.rst
+     - slack, electrical, ir (VDD 4.08%, VSS 4.33%) failed; lvs, grid, power, crossings passed; skew 844.6 ps SS, 748.1 ps FF; scan shift, reset-X, memory test passed; SLVT 8.03%; cause: 44 nets detoured along the die-edge strips and the gaps between partitions
    * - hold-margin trial on top-6's placement
      - opu_cluster
      - tree stage in a scratch copy of the flow with the top's hold margin at 5 ps; results not kept
