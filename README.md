@@ -21,10 +21,7 @@ was stopped in its tenth iteration. The abstract now joins those wires to the pi
 joined whole they made some pins up to 6.4 um deep, and top-5's global route overflowed where the top blocks
 the partitions; the joins now stop at the 1 um pin strip (ea100fc). The top's tree and global-route repairs
 had also timed the clock with the platform's wire estimate, 2.7 times as resistive as the M5 tree's (603 to
-740 ps at FF against 510 to 549 ps), and now use M5's (6ef3328). top-6 is the top rebuilt on both changes:
-placed at -15.3 ps, tree at setup -155.9 ps and hold -24.6 ps, global route with no overflow, and in its
-detailed route when this was written (runs/top.rst). The worst setup path runs from the fab_in_valid port into a fabric-input clock gate's enable
-(-163.4 ps), which the RTL drives without a register. The RTL was frozen at commit e3f94d5; one change of the
+740 ps at FF against 510 to 549 ps), and now use M5's (6ef3328). top-6 is the top rebuilt on both changes: placed at -15.3 ps, tree at setup -155.9 ps and hold -24.6 ps, global route with no overflow, and a detailed route with no violation after seven iterations (2 h 56 min; runs/top.rst). A scratch final of that routed database (no ECO; not a flow result) measured setup -1,930.8 ps and hold -771.7 ps on extracted parasitics, a flat cluster skew of 844.6 ps at SS, and IR drops of 4.08% (VDD) and 4.33% (VSS); scan shift, the reset check and the memory test through the TAP pass on it, and LVS and routing pass in a trial sign-off run. The cause of the timing is in the global route: with the spine short of tracks, 44 nets, a clock net of the tree among them, were sent along the 1.08 um strips between the partition rows and the die edge and through the gaps between partitions, 400 to 1,400 um of M2 to M5 each. The top's ECO stage was killed once for memory and runs again; the flow has no final top and no whole sign-off record of it. Before routing, the worst setup path ran from the fab_in_valid port into a fabric-input clock gate's enable (-163.4 ps), which the RTL drives without a register. The RTL was frozen at commit e3f94d5; one change of the
 top's divider followed (RTL freeze).
 
 ![routed partition](runs/opu_part_routed.png)
@@ -32,6 +29,8 @@ top's divider followed (RTL freeze).
 ![placed top (top-4, history memory under column 1), M7 to M9 hidden](runs/opu_cluster_placed.png)
 
 ![top-6 after global route (cells and grid; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route.png)
+
+![top-6 routed, scratch final of the detailed route before any ECO, M7 to M9 hidden](runs/opu_cluster_routed.png)
 
 ## Targets
 
@@ -44,14 +43,14 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed, -114.1 ps after the tree (global route stopped: pins joined too deep); top-6 -15.3 ps placed, -155.9 ps after the tree, -163.6 ps after the global route's setup repair (worst: fab_in_valid into a clock gate's enable); routed top **not measured** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 and 9d17548; top-6, 0fcf3e3 |
-| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-6, 0fcf3e3 |
-| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition; map runs/opu_cluster_ir_early.png), **open** | route-3, ec5c585; ir-early-2, f9b5738; ir-early on top-5, c0a809c |
-| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster **not measured** | route-3, ec5c585; route-4, 542e1e4 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed, -114.1 ps after the tree (global route stopped: pins joined too deep); top-6 -15.3 ps placed, -155.9 ps after the tree, -163.6 ps after the global route's setup repair (worst: fab_in_valid into a clock gate's enable); top-6 routed, scratch final without ECO: -1,930.8 ps at SS on extracted parasitics (799 endpoints; wires detoured along the die-edge strips), flat -1,971.4 ps SS and -1,432.0 ps FF, **open**; no flow final | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 and 9d17548; top-6, 0fcf3e3; top-6 detailed route, 1cae3de; top-6 scratch final and trial sign-off, f0cd9f9 |
+| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); top-6 routed, scratch final without ECO: -771.7 ps at SS (2,259 endpoints), flat -1,480.4 ps SS and -1,133.5 ps FF; **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-6, 0fcf3e3; top-6 scratch final, f0cd9f9 |
+| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition; map runs/opu_cluster_ir_early.png); top-6 routed, trial sign-off on the scratch final: 4.08% VDD at u_part4, 4.33% VSS at u_part5 (map runs/opu_cluster_ir_routed.png), **open** | route-3, ec5c585; ir-early-2, f9b5738; ir-early on top-5, c0a809c; top-6 trial sign-off, f0cd9f9 |
+| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 844.6 ps SS, 748.1 ps FF on top-6's scratch final (flat, 75,498 flops), **open** | route-3, ec5c585; route-4, 542e1e4; top-6 scratch final, f0cd9f9 |
 | power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
-| SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, routed top **not run** | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9 |
-| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, routed top **not run** | route-3, ec5c585; route-4, 542e1e4; top-1, b69f3e3 |
-| memory test through the TAP | passes | passes on top-2's global-route netlist with the route-3 partition (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock; routed top **not run** | top-2, 6068ab9 |
+| SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, 8.03% on top-6's scratch final | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9; top-6 scratch final, f0cd9f9 |
+| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, and both pass on top-6's scratch final (9,431 to 9,440 flops a chain) | route-3, ec5c585; route-4, 542e1e4; top-1, b69f3e3; top-6 scratch final, f0cd9f9 |
+| memory test through the TAP | passes | passes on top-2's global-route netlist with the route-3 partition (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock; passes on top-6's scratch final (33 memories) | top-2, 6068ab9; top-6 scratch final, f0cd9f9 |
 | DRC, LVS | clean | partition clean (sign-off); top **not run** | route-3, ec5c585 |
 | fabric input / output delay | 555 / 500 ps | constrained; early sign-off passes | CI, d244d29 |
 | norm-to-clip latency | at most 60 cycles | 44 | route-3 (bench in the sign-off run), ec5c585 |
@@ -62,11 +61,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | cells, top | about 16,000 | 32,828 at synthesis (32,917 before the divider change), **open** | top-4, b03ac33 |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
-Open beyond the table: the top's routing (top-6 is in its flow), GDS
-and whole sign-off run; the top's ECO stage, changed in c5d837b, has never run; flat timing; the cluster's skew; the top's
-IR drop at the measured power; and the equiv and rtl findings of the trial sign-off run on the top's global
-route (the partitions' 64 scan inputs; the 28 divider registers are no longer named in a trial rtl run on
-top-4's tree, runs/top.rst).
+Open beyond the table: the top's flow final, GDS and whole sign-off record (top-6 is routed, its ECO runs); the top's ECO stage, changed in c5d837b, has not yet finished on a routed top; the global route's detours along the die-edge strips, which set the top's timing, skew and slews; the tck ports' budgets, which the trial's sdc check finds not counted from the test clock's mean arrival (tdo); the top's IR drop; and the equiv and rtl findings of the trial sign-off runs (the partitions' 64 scan inputs; 7 registers of the square root on top-6, runs/top.rst).
 signoff/pending lists each miss.
 
 ## RTL freeze
