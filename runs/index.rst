@@ -396,6 +396,15 @@ measured before the clock tree and routing.
      - 0 (detailed route)
      - drc: see runs/top.rst
      - slack, electrical, ir (VDD 4.08%, VSS 4.33%) failed; lvs, grid, power, crossings passed; skew 844.6 ps SS, 748.1 ps FF; scan shift, reset-X, memory test passed; SLVT 8.03%; cause: 44 nets detoured along the die-edge strips and the gaps between partitions
+   * - global-route trial with the edge strips closed
+     - opu_cluster
+     - global-route stage from top-6's tree database in a scratch copy of the flow whose hook also blocks M1 to M6 over the die-edge strips; results not kept in the flow
+     - -1,008.8 (global-route parasitics; top-6: -1,712.3)
+     - -50,636 (top-6: -231,339)
+     - -274.5 (top-6: -652.1)
+     - 29 on the first route; 0 on the last (42 extra iterations, 68 min)
+     - 
+     - worst path now a 676.7 ps wire from the history memory's logic; detours through the gaps remain
    * - hold-margin trial on top-6's placement
      - opu_cluster
      - tree stage in a scratch copy of the flow with the top's hold margin at 5 ps; results not kept
