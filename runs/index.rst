@@ -394,7 +394,7 @@ measured before the clock tree and routing.
      - -255,258 (flow report)
      - -771.7 SS (2,259 endpoints); flat -1,480.4 SS, -1,133.5 FF
      - 0 (detailed route)
-     - drc: see runs/top.rst
+     - trial drc unfinished: 213,468 markers in 167 of 558 windows (mostly via enclosure, V7.M8.AUX.2 112,047)
      - slack, electrical, ir (VDD 4.08%, VSS 4.33%) failed; lvs, grid, power, crossings passed; skew 844.6 ps SS, 748.1 ps FF; scan shift, reset-X, memory test passed; SLVT 8.03%; cause: 44 nets detoured along the die-edge strips and the gaps between partitions
    * - global-route trial with the edge strips closed
      - opu_cluster

@@ -51,7 +51,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, 8.03% on top-6's scratch final | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9; top-6 scratch final, f0cd9f9 |
 | scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, and both pass on top-6's scratch final (9,431 to 9,440 flops a chain) | route-3, ec5c585; route-4, 542e1e4; top-1, b69f3e3; top-6 scratch final, f0cd9f9 |
 | memory test through the TAP | passes | passes on top-2's global-route netlist with the route-3 partition (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock; passes on top-6's scratch final (33 memories) | top-2, 6068ab9; top-6 scratch final, f0cd9f9 |
-| DRC, LVS | clean | partition clean (sign-off); top **not run** | route-3, ec5c585 |
+| DRC, LVS | clean | partition clean (sign-off); top-6's scratch final: LVS passes (trial sign-off), DRC unfinished with 213,468 markers in its first 167 of 558 windows, **open** | route-3, ec5c585; top-6 trial sign-off, f0cd9f9 |
 | fabric input / output delay | 555 / 500 ps | constrained; early sign-off passes | CI, d244d29 |
 | norm-to-clip latency | at most 60 cycles | 44 | route-3 (bench in the sign-off run), ec5c585 |
 | throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle | route-3 (bench in the sign-off run), ec5c585 |
