@@ -396,6 +396,15 @@ measured before the clock tree and routing.
      - 0 (detailed route)
      - trial drc unfinished: 213,468 markers in 167 of 558 windows (mostly via enclosure, V7.M8.AUX.2 112,047)
      - slack, electrical, ir (VDD 4.08%, VSS 4.33%) failed; lvs, grid, power, crossings passed; skew 844.6 ps SS, 748.1 ps FF; scan shift, reset-X, memory test passed; SLVT 8.03%; cause: 44 nets detoured along the die-edge strips and the gaps between partitions
+   * - top-6 ECO, first start
+     - opu_cluster
+     - flow's ECO stage on top-6's routed database (commit 00508ca), beside a trial sign-off, a trial global route and own checks
+     - -1,657.5 at the start of its setup repair (extracted parasitics)
+     - -242,359
+     - 
+     - 
+     - killed by the kernel's out-of-memory handler (19.6 GB resident) in its route's first iteration; no database
+     - started again alone; in its route when recorded
    * - global-route trial with the edge strips closed
      - opu_cluster
      - global-route stage from top-6's tree database in a scratch copy of the flow whose hook also blocks M1 to M6 over the die-edge strips; results not kept in the flow

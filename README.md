@@ -47,7 +47,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); top-6 routed, scratch final without ECO: -771.7 ps at SS (2,259 endpoints), flat -1,480.4 ps SS and -1,133.5 ps FF; **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-6, 0fcf3e3; top-6 scratch final, f0cd9f9 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition; map runs/opu_cluster_ir_early.png); top-6 routed, trial sign-off on the scratch final: 4.08% VDD at u_part4, 4.33% VSS at u_part5 (map runs/opu_cluster_ir_routed.png), **open** | route-3, ec5c585; ir-early-2, f9b5738; ir-early on top-5, c0a809c; top-6 trial sign-off, f0cd9f9 |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 844.6 ps SS, 748.1 ps FF on top-6's scratch final (flat, 75,498 flops), **open** | route-3, ec5c585; route-4, 542e1e4; top-6 scratch final, f0cd9f9 |
-| power at the virus load | | partition 56.4 mW (sign-off) | route-3, ec5c585 |
+| power at the virus load | | partition 56.4 mW (sign-off); top: its power check passed in the trial sign-off on top-6's scratch final, whose figures the unfinished trial has not yet written, so **not measured** | route-3, ec5c585; top-6 trial sign-off, f0cd9f9 |
 | SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.61% on the global-route netlist, 8.03% on top-6's scratch final | route-3, ec5c585; route-4, 542e1e4; top-2, 6068ab9; top-6 scratch final, f0cd9f9 |
 | scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top: 8 chains of about 9,440 flops pass and the reset check passes on the clock-tree netlist, and both pass on top-6's scratch final (9,431 to 9,440 flops a chain) | route-3, ec5c585; route-4, 542e1e4; top-1, b69f3e3; top-6 scratch final, f0cd9f9 |
 | memory test through the TAP | passes | passes on top-2's global-route netlist with the route-3 partition (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock; passes on top-6's scratch final (33 memories) | top-2, 6068ab9; top-6 scratch final, f0cd9f9 |
