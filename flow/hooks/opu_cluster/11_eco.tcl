@@ -103,13 +103,14 @@ if {![llength [info commands resizer_repair_design]]} {
 }
 
 # the ECO's route of the touched nets walks the whole top, like the detailed-routing stage (the partition's ECO
-# route took as long per iteration as its first detailed route); it gets ten threads, which leaves five cores
-# for checks of the routed database run beside it, pinned so that the run repeats, and ends after the same ten
+# route took as long per iteration as its first detailed route, and top-6's first ECO route had 17,674
+# violations at 60% of its first iteration after 46 minutes at ten threads); it gets twelve threads, which
+# leaves three cores for light work beside it, pinned so that the run repeats, and ends after the same ten
 # iterations as that stage
 if {![llength [info commands router_detailed_route]]} {
   rename detailed_route router_detailed_route
   proc detailed_route {args} {
-    set_thread_count 10
+    set_thread_count 12
     set index [lsearch -exact $args -droute_end_iter]
     if {$index >= 0} { set args [lreplace $args $index [expr {$index + 1}]] }
     router_detailed_route -droute_end_iter 10 {*}$args
