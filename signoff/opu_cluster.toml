@@ -173,20 +173,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports and ties scan_out low"
 
+# stuck cells bound into the memory models, found by the memory test through the TAP
+[[extra_bench]]
+top = "opu_fault_tb"
+files = ["tb/opu_fault_tb.sv"]
+plusargs = ["+test=memory_faults"]
+
 [[coverage.exclude]]
 module = "opu_fp32_add"
 text = ["end else if (far_flush) begin"]
 reason = "a far-path result below 2^-126 needs an operand below 2^-126, and subnormal operands are read as zero"
-
-[[coverage.exclude]]
-module = "opu_part_bist"
-text = ["if (check && mismatch)"]
-reason = "a mismatch needs a memory fault, and the memory models have none that a port can cause"
-
-[[coverage.exclude]]
-module = "opu_bist_ctrl"
-text = ["if (compare && (compare_expected"]
-reason = "a mismatch needs a memory fault, and the memory model has none that a port can cause"
 
 [[coverage.exclude]]
 module = "opu_rsqrt_table"
