@@ -154,3 +154,52 @@ on the changed RTL (signoff 1.6d, in a scratch folder outside the repository, no
 norm-to-clip 44 cycles, pass 1 and pass 2 at 1.0 beats a cycle) and coverage pass (lines 100 %, 1378 of 1378;
 branches 99.482 %, 576 of 579, the same three egress branches as before); mutants 22 of 30 caught, as before,
 which stays open. The top's synthesis on it has 32,828 cells (macros included), against 32,917 before.
+
+Memory faults
+=============
+
+The top's mutant draw left the partition memory test's compare (mutant 18, ``read_now`` held at 0 in
+``u_part4.u_bist``) alive, since no fault-free memory ever trips it. The fault bench ``opu_fault_tb``
+(tb/opu_fault_tb.sv, an extra bench of the sign-off configuration) binds a small module into each memory model
+that holds one cell at a stuck value at every falling clock edge. It runs the memory test through the TAP
+twice: with cells stuck at 0 in partitions 0, 2, 4 and 6 and stuck at 1 in the history memory, it expects
+BIST_STATUS 0x157, and with cells stuck at 1 in partitions 1, 3, 5 and 7 it expects 0x2A9. Each time it also
+checks that done is low at the first poll, that the status clears once run is cleared, and that fab_in_ready
+stays low while the test runs. The run takes 2.6 s.
+
+``signoff run signoff/opu_cluster.toml --only design,bench,coverage,mutants -j 2`` with it (signoff 1.6d, out
+folder outside the repository)::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        14 of 14 items passed, 1151 s
+    PASS  coverage     9 of 9 items passed, 1210 s
+    OPEN  mutants      1 of 2 items passed, 2084 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+            control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+Mutant 18 now fails its run with ``BIST_STATUS 117, expected 157`` (partition 4's fail bit missing). The two
+coverage exclusions of the mismatch branches in ``opu_part_bist`` and ``opu_bist_ctrl`` are no longer needed at
+the top: ``--only design,bench,coverage`` without them passed (7 of 7 items). The partition keeps its own
+exclusion, since its bench has no fault run.
+
+The seven survivors left change no port value in any run that the specification allows:
+
+====  ==========================================================  ============================================
+no.   change                                                      why no port differs
+====  ==========================================================  ============================================
+2     norm lane busy held at 1                                    it only holds a clock gate open
+3     propagate prefix held at 1 in the norm unit's first adder  only operands of opposite signs reach it, and
+                                                                  the partial sums of squares are never negative
+4     egress clock-gate enable held at 1                          every register behind it has its own enable
+22    BF16 NaN test loses its fraction term                       only the adder's canonical NaN or an infinity
+                                                                  reaches it, and both give the same 16 bits
+23    E5M2 NaN compare never true                                 the NaN becomes an infinity, and both skip the
+                                                                  tensor with the same latency
+26    history memory enable held at 1                             extra reads only; every update's read is
+                                                                  followed by its write
+27    first stage of the TAP status synchronizer not reset        two tck edges overwrite it, long before an
+                                                                  instruction scan can capture it
+====  ==========================================================  ============================================
+
+The bar of 26 stays missed (pending list). The bench's own runs took 44.6 s together in the probe, above the
+40 s that the command's help asks for.

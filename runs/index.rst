@@ -469,6 +469,33 @@ measured before the clock tree and routing.
      - 
      - design 14 of 14, bench 14 of 14, coverage 9 of 9 passed; mutants 22 of 30 (open, as before; control draw passed)
 
+   * - fault bench probe
+     - opu_cluster
+     - ``--only design,bench,coverage,mutants -j 2`` with the memory-fault bench, not a sign-off (35 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - design, bench and coverage passed; mutants 23 of 30 (open; mutant 18 now caught), control 14 of 20 passed
+   * - coverage probe without the compare exclusions
+     - opu_cluster
+     - ``--only design,bench,coverage -j 2``, not a sign-off (8 min)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 7 of 7 passed with the two memory-test mismatch exclusions removed
+   * - rtl probe with a retimed listing
+     - opu_cluster
+     - ``--only rtl`` on top-6's routed scratch final with the square root's special result listed as retimed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - open: 118 registers differ instead of 7, so the listing is not kept
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
