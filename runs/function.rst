@@ -184,22 +184,17 @@ exclusion, since its bench has no fault run.
 
 The seven survivors left change no port value in any run that the specification allows:
 
-====  ==========================================================  ============================================
-no.   change                                                      why no port differs
-====  ==========================================================  ============================================
-2     norm lane busy held at 1                                    it only holds a clock gate open
-3     propagate prefix held at 1 in the norm unit's first adder  only operands of opposite signs reach it, and
-                                                                  the partial sums of squares are never negative
-4     egress clock-gate enable held at 1                          every register behind it has its own enable
-22    BF16 NaN test loses its fraction term                       only the adder's canonical NaN or an infinity
-                                                                  reaches it, and both give the same 16 bits
-23    E5M2 NaN compare never true                                 the NaN becomes an infinity, and both skip the
-                                                                  tensor with the same latency
-26    history memory enable held at 1                             extra reads only; every update's read is
-                                                                  followed by its write
-27    first stage of the TAP status synchronizer not reset        two tck edges overwrite it, long before an
-                                                                  instruction scan can capture it
-====  ==========================================================  ============================================
+===  =========================================================  ============================================================================================
+no.  change                                                     why no port differs
+===  =========================================================  ============================================================================================
+2    norm lane busy held at 1                                   it only holds a clock gate open
+3    propagate prefix held at 1 in the norm unit's first adder  only operands of opposite signs reach it, and the partial sums of squares are never negative
+4    egress clock-gate enable held at 1                         every register behind it has its own enable
+22   BF16 NaN test loses its fraction term                      only the canonical NaN or an infinity reaches it, and both give the same 16 bits
+23   E5M2 NaN compare never true                                the NaN becomes an infinity, and both skip the tensor with the same latency
+26   history memory enable held at 1                            extra reads only, since every update's read is followed by its write
+27   first stage of the TAP status synchronizer not reset       two tck edges overwrite it, long before an instruction scan can capture it
+===  =========================================================  ============================================================================================
 
 The bar of 26 stays missed (pending list). The bench's own runs took 44.6 s together in the probe, above the
 40 s that the command's help asks for.
