@@ -94,11 +94,13 @@ set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -max 500 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
-# test access port: 40 % of the tck period outside, tdo launched on the falling edge
-set_input_delay -clock tck -max 8000 $tck_inputs
-set_input_delay -clock tck -min 0 $tck_inputs
-set_output_delay -clock tck -max 8000 $tck_outputs
-set_output_delay -clock tck -min 0 $tck_outputs
+# test access port: 40 % of the tck period outside, against the mean tck arrival, tdo launched on the
+# falling edge
+set tck_outside [at_mean_arrival tck]
+set_input_delay {*}$tck_outside -max 8000 $tck_inputs
+set_input_delay {*}$tck_outside -min 0 $tck_inputs
+set_output_delay {*}$tck_outside -max 8000 $tck_outputs
+set_output_delay {*}$tck_outside -min 0 $tck_outputs
 
 # trst_n is asynchronous to tck; its release is bounded to half a tck period and has no removal check,
 # and the input delay of 0 only gives the port a clock, as the bound comes from the maximum delay

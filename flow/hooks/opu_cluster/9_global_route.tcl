@@ -93,7 +93,34 @@ proc hook_start {} {
       incr count
     }
   }
-  puts "global_route: $count routing blockages over the partitions"
+  # the strips between each partition row's outer edge and the die edge (1.08 um, no cells, no ports) are
+  # closed to signals on M1 to M6: top-6's last global route, pressed for room in the spine, sent 36 nets up the
+  # gaps between partitions, along these strips on M2 and back down, 400 to 1,400 um of M2 and M3 each, and its
+  # worst setup path took 1,454 ps on one such wire
+  set die [$block getDieArea]
+  set row_x0 {}
+  set row_x1 {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} continue
+    set box [$inst getBBox]
+    lappend row_x0 [$box xMin]
+    lappend row_x1 [$box xMax]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pins_south [expr {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]}]
+    if {$pins_south} { set north_edge [$box yMax] } else { set south_edge [$box yMin] }
+  }
+  set x0 [tcl::mathfunc::min {*}$row_x0]
+  set x1 [tcl::mathfunc::max {*}$row_x1]
+  set edge_strips 0
+  foreach {low high} [list [$die yMin] $south_edge $north_edge [$die yMax]] {
+    if {$high <= $low} continue
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $low $x1 $high
+      incr count
+    }
+    incr edge_strips
+  }
+  puts "global_route: $count routing blockages over the partitions and $edge_strips edge strips"
 }
 
 # the top's timing repairs are bounded, as in the clock-tree stage, so that the stage ends with the misses
