@@ -102,14 +102,23 @@ if {![llength [info commands resizer_repair_design]]} {
   }
 }
 
-# the ECO's route of the touched nets walks the whole top, like the detailed-routing stage (the partition's ECO
-# route took as long per iteration as its first detailed route, and top-6's first ECO route had 17,674
-# violations at 60% of its first iteration after 46 minutes at ten threads); it gets twelve threads, which
-# leaves three cores for light work beside it, pinned so that the run repeats, and ends after the same ten
-# iterations as that stage
+# the ECO's route of the touched nets walked the whole top like a first route (top-6: 31,110 violations after its
+# first iteration, 80 minutes at twelve threads), and in its third iteration it stopped on a pin without an access
+# point (DRT-1231) on a scan input that the ECO had not touched; so every signal wire is removed first and the
+# route starts from the guides with fresh pin access, at about the cost it had anyway, with twelve threads,
+# pinned so that the run repeats, and the same ten iterations as the detailed-routing stage
 if {![llength [info commands router_detailed_route]]} {
   rename detailed_route router_detailed_route
   proc detailed_route {args} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+    puts "detailed_route: wires of $removed signal nets removed"
     set_thread_count 12
     set index [lsearch -exact $args -droute_end_iter]
     if {$index >= 0} { set args [lreplace $args $index [expr {$index + 1}]] }
