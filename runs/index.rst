@@ -405,6 +405,15 @@ measured before the clock tree and routing.
      - 
      - killed by the kernel's out-of-memory handler (19.6 GB resident) in its route's first iteration; no database
      - started again alone; in its route when recorded
+   * - top-6 ECO, second start
+     - opu_cluster
+     - flow's ECO stage on top-6's routed database alone (commit d1cabcb, route at twelve threads)
+     - -1,930.8 routed, -1,600.9 after its setup repair (extracted parasitics)
+     - -233,687
+     - -771.7 routed, -611.7 after 2,125 hold buffers
+     - 
+     - 31,110 after the route's first iteration, 4,120 after its second; stopped in the third on DRT-1231 (a scan input without an access point); no database
+     - the ECO hook now removes every signal wire before its route (cdb0552), not yet run
    * - global-route trial with the edge strips closed
      - opu_cluster
      - global-route stage from top-6's tree database in a scratch copy of the flow whose hook also blocks M1 to M6 over the die-edge strips; results not kept in the flow
@@ -496,6 +505,15 @@ measured before the clock tree and routing.
      - 
      - 
      - open: 118 registers differ instead of 7, so the listing is not kept
+   * - top-7
+     - opu_cluster
+     - global route (a9a0ee8: die-edge strips closed to signals, TAP budgets against the mean tck arrival); detailed route not started
+     - -15.3 placed, -155.9 after the tree, -1,008.8 at global route (global-route parasitics)
+     - -50,636
+     - -24.6 after the tree, -274.5 at global route
+     - 29 on the first route, all at the history memory's pin edge; 0 after 42 extra iterations
+     - not run
+     - 207,772 um2 of cells, 76.5%
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
