@@ -514,6 +514,15 @@ measured before the clock tree and routing.
      - 29 on the first route, all at the history memory's pin edge; 0 after 42 extra iterations
      - not run
      - 207,772 um2 of cells, 76.5%
+   * - CI on cdb0552
+     - all
+     - .ci/run on a clean clone with an empty HOME (memory-fault bench, TAP budgets on the mean tck arrival)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 2,626 s; early sign-off of the top: sdc 39 of 39, constrained 20 of 20
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
