@@ -609,12 +609,15 @@ Sizing
 for the partition and 30,626 for the top, so both exceed the plan's estimates; the run records give the figures
 and the reasons. The partition's core is sized from its scan netlist at 52% utilization, 3:2, which gives a die
 of 191.4 x 128.8 um, and the top's outline follows from two rows of four partitions (0 to 3 from west to east in
-the north row, 4 to 7 from east to west in the south row, so that the scan chains end at the west edge), a 56 um spine and 20 um
-port strips. The partition columns repeat at a whole multiple of the top's M7 supply period (10.8 um), and
+the north row, 4 to 7 from east to west in the south row, so that the scan chains end at the west edge), an 86 um spine and 20 um
+port strips. The spine was planned at 56 um. The history memory stands in it and blocks M1 to M4 across 46.8 um
+of its height, so its cut carries both fabric streams on M2 and M4 in the rest of the spine and on M6. At 56 um
+that cut overflowed by 13,008 on the first global route, and at 76 um by 29, at the lower end of the memory's
+pin edge; at 86 um the first route has no overflow. The partition columns repeat at a whole multiple of the top's M7 supply period (10.8 um), and
 every partition sits at the same offset from that grid, so each of the eight placements sees the same M7
 straps over its M6 straps and one partition IR analysis, fed at those crossings, covers all eight. The widest
 column pitch whose channel stays within 12 um is 18 periods (194.4 um), which leaves 3.0 um channels and a
-die of 816.8 x 315.9 um.
+die of 816.8 x 345.9 um.
 
 Power grid
 ==========

@@ -12,7 +12,7 @@ set partition_channel_limit 12.0
 # the spine was planned at 56 um; with the partitions blocked below M6 outside their free bands, the cut
 # through the history memory (46.8 um tall, centred in the spine) overflowed by 13,008 on the first global
 # route (7,827 on M6, 1,832 on M4), since every cut carries both fabric streams, so it is 20 um taller
-set spine_height 76.0
+set spine_height 86.0
 set core_margin 1.08
 set bottom_routing_layer M2
 set top_routing_layer M7
