@@ -523,6 +523,15 @@ measured before the clock tree and routing.
      - 
      - 
      - passed in 2,626 s; early sign-off of the top: sdc 39 of 39, constrained 20 of 20
+   * - top-8
+     - opu_cluster
+     - global route (cfb580f: top-7 with an 86 um spine); detailed route not started
+     - -4.5 placed, -98.9 after the tree, -192.4 at global route (global-route parasitics)
+     - -50,586
+     - -9.1 after the tree, -42.4 at global route
+     - 0 on the first route and after the repairs
+     - not run
+     - 207,661 um2 of cells, 74.3%
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

@@ -20,8 +20,10 @@ its route's third iteration on a scan input without an access point (DRT-1231), 
 every signal wire before that route (cdb0552).
 
 top-7 closes the die-edge strips to signals and budgets the TAP ports against the mean tck arrival; its global
-route reads -1,008.8 ps with no overflow, and it stands there. Its first route's overflow lies only at the pin
-edge of the history memory, which blocks M1 to M4 across 46.8 um of the 76 um spine. The RTL was frozen at
+route read -1,008.8 ps, with its first route's overflow only at the pin edge of the history memory, which blocks
+M1 to M4 across 46.8 um of the 76 um spine. top-8 widens the spine to 86 um: its first route has no overflow,
+and its global route reads -192.4 ps and hold -42.4 ps; the worst path is the fabric input's read pointer into
+the partitions' inputs. Its detailed route has not been run. The RTL was frozen at
 commit e3f94d5; one change of the top's divider followed (RTL freeze).
 
 ![routed partition](runs/opu_part_routed.png)
@@ -39,12 +41,12 @@ the partition's run on the current flow and its whole sign-off run; top-1 and to
 route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on route-3's covered abstract; route-4
 is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views with the history memory under column 1;
 top-5 is top-4's flow on route-4's views written again with the pin wires joined to the pins; top-6 is top-5's
-flow on views whose joins stop at the pin strip, with the tree's and global route's repairs on M5's clock estimate; top-7 is top-6's flow with the die-edge strips closed to signals and the TAP budgets on the mean tck arrival.
+flow on views whose joins stop at the pin strip, with the tree's and global route's repairs on M5's clock estimate; top-7 is top-6's flow with the die-edge strips closed to signals and the TAP budgets on the mean tck arrival; top-8 is top-7's flow with an 86 um spine.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed, -114.1 ps after the tree (global route stopped: pins joined too deep); top-6 -15.3 ps placed, -155.9 ps after the tree, -163.6 ps after the global route's setup repair (worst: fab_in_valid into a clock gate's enable); top-6 routed, scratch final without ECO: -1,930.8 ps at SS on extracted parasitics (799 endpoints; wires detoured along the die-edge strips), flat -1,971.4 ps SS and -1,432.0 ps FF; top-6's ECO stopped on DRT-1231, so no flow final; top-7 -1,008.8 ps at global route, **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 and 9d17548; top-6, 0fcf3e3; top-6 detailed route, 1cae3de; top-6 scratch final and trial sign-off, f0cd9f9; top-6 ECO, d1cabcb; top-7, a9a0ee8 |
-| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); top-6 routed, scratch final without ECO: -771.7 ps at SS (2,259 endpoints), flat -1,480.4 ps SS and -1,133.5 ps FF; top-7 -274.5 ps at global route (4,371 hold buffers); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-6, 0fcf3e3; top-6 scratch final, f0cd9f9; top-7, a9a0ee8 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top -205.0 ps after the clock tree in the flow's mode (placement parasitics), -1,547.1 ps at global route (long fabric wires); top-3 -222.1 ps after the tree and -1,599.7 ps at global route (stage stopped on 35 congestion markers); top-4 -12.1 ps placed, -149.5 ps after the tree, -317.8 ps at global route; top-4's detailed route stalled at 1,141 violations (1,132 M5 end-of-line keep-outs at the abstract's pin wires) and was stopped; top-5 -8.2 ps placed, -114.1 ps after the tree (global route stopped: pins joined too deep); top-6 -15.3 ps placed, -155.9 ps after the tree, -163.6 ps after the global route's setup repair (worst: fab_in_valid into a clock gate's enable); top-6 routed, scratch final without ECO: -1,930.8 ps at SS on extracted parasitics (799 endpoints; wires detoured along the die-edge strips), flat -1,971.4 ps SS and -1,432.0 ps FF; top-6's ECO stopped on DRT-1231, so no flow final; top-7 -1,008.8 ps at global route; top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route, **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-4 detailed route, 3fce8ba; top-5, 601e716 and 9d17548; top-6, 0fcf3e3; top-6 detailed route, 1cae3de; top-6 scratch final and trial sign-off, f0cd9f9; top-6 ECO, d1cabcb; top-7, a9a0ee8; top-8, cfb580f |
+| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top -63.9 ps after the clock tree and -35.1 ps at global route (placement parasitics, FF), 9,978 hold buffers; top-3 -99.3 ps after the tree and -74.4 ps at global route; top-4 -87.9 ps after the tree, -43.4 ps at global route (138 hold buffers); top-6 -24.6 ps after the tree (5,433 hold buffers, 4,557 of them on scan inputs), +9.8 ps after the global route's hold repair (4,372 more); top-6 routed, scratch final without ECO: -771.7 ps at SS (2,259 endpoints), flat -1,480.4 ps SS and -1,133.5 ps FF; top-7 -274.5 ps at global route (4,371 hold buffers); top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); **open** | route-3, ec5c585; route-4, 2c30816; top-2, 6068ab9; top-3, 43b23b1; top-4, 6706f40; top-6, 0fcf3e3; top-6 scratch final, f0cd9f9; top-7, a9a0ee8; top-8, cfb580f |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top 3.1% VDD at its own cells with a vectorless 266.7 mW a partition on the 56 um spine (ir-early-2), 2.66% VDD and 2.77% VSS on top-5's placement (76 um spine, 268.7 mW a partition; map runs/opu_cluster_ir_early.png); top-6 routed, trial sign-off on the scratch final: 4.08% VDD at u_part4, 4.33% VSS at u_part5 (map runs/opu_cluster_ir_routed.png), **open** | route-3, ec5c585; ir-early-2, f9b5738; ir-early on top-5, c0a809c; top-6 trial sign-off, f0cd9f9 |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 844.6 ps SS, 748.1 ps FF on top-6's scratch final (flat, 75,498 flops), **open** | route-3, ec5c585; route-4, 542e1e4; top-6 scratch final, f0cd9f9 |
 | power at the virus load | | partition 56.4 mW (sign-off); top: its power check passed in the trial sign-off on top-6's scratch final, whose figures the unfinished trial has not yet written, so **not measured** | route-3, ec5c585; top-6 trial sign-off, f0cd9f9 |
@@ -61,7 +63,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | cells, top | about 16,000 | 32,828 at synthesis (32,917 before the divider change), **open** | top-4, b03ac33 |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
-Open beyond the table: the top's flow final, GDS and whole sign-off record (top-7 stands at its global route, and the ECO hook's change for DRT-1231 has not yet run); the history memory's cut of the spine, where the first global route overflows and the remaining detours start; the TAP budgets, changed in the constraints and not yet judged on a layout; the top's IR drop, whose worst nodes are the partitions' single nodes in the analysis; and the equiv and rtl findings of the trial sign-off runs (the partitions' 64 scan inputs; 7 merged registers of the square root, runs/top.rst).
+Open beyond the table: the top's flow final, GDS and whole sign-off record (top-8 stands at its global route, and the ECO hook's change for DRT-1231 has not yet run); the fabric input's read pointer, top-8's worst path at global route; the TAP budgets, changed in the constraints and not yet judged on a layout; the top's IR drop, whose worst nodes are the partitions' single nodes in the analysis; and the equiv and rtl findings of the trial sign-off runs (the partitions' 64 scan inputs; 7 merged registers of the square root, runs/top.rst).
 signoff/pending lists each miss.
 
 ## RTL freeze
