@@ -532,6 +532,15 @@ measured before the clock tree and routing.
      - 0 on the first route and after the repairs
      - not run
      - 207,661 um2 of cells, 74.3%
+   * - CI on 43819a8
+     - all
+     - .ci/run on a clean clone with an empty HOME (the 86 um spine in the top's settings)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 2,746 s
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

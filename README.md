@@ -30,7 +30,7 @@ commit e3f94d5; one change of the top's divider followed (RTL freeze).
 
 ![placed top (top-4, history memory under column 1), M7 to M9 hidden](runs/opu_cluster_placed.png)
 
-![top-6 after global route (cells and grid; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route.png)
+![top-8 after global route, 86 um spine (cells, grid and the routing obstructions over the partitions; global routes are not drawn), M7 to M9 hidden](runs/opu_cluster_global_route_top8.png)
 
 ![top-6 routed, scratch final of the detailed route before any ECO, M7 to M9 hidden](runs/opu_cluster_routed.png)
 
