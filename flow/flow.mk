@@ -51,6 +51,14 @@ synthesis_command = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD_DIR)/$(1) FLOW_RTL="$(c
 openroad_command = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD_DIR)/$(1) \
   $(OPENROAD) -no_init -no_splash -exit $(firstword $(stage_script_$(2))) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1
 
+# ECO_SKIP_LEVELS=opu_cluster passes the routed database to the final stage unchanged, for a first pass to GDS
+# when the ECO's route (about as long as the first detailed route at the top) does not fit; the skip enters the
+# stage's digest, so a later build without it runs the ECO and every stage after it
+ECO_SKIP_LEVELS ?=
+eco_skipped = $(and $(filter 11_eco,$(2)),$(filter $(1),$(ECO_SKIP_LEVELS)))
+eco_skip_command = cp $(BUILD_DIR)/$(1)/10_detail_route.odb $(BUILD_DIR)/$(1)/11_eco.odb && \
+  echo "11_eco: skipped (ECO_SKIP_LEVELS), the routed database passed on unchanged" > $(BUILD_DIR)/$(1)/logs/11_eco.log
+
 # the top reads the partition's abstract and timing models from its floorplan on
 level_uses_opu_cluster := opu_part
 partition_views_stage = $(if $(filter early,$(PARTITION_VIEWS)),7_early_views,14_views)
@@ -74,6 +82,7 @@ $(BUILD_DIR)/$(1)/.$(2).inputs: flow-force | $(if $(3),$(BUILD_DIR)/$(1)/.$(3).i
 	@flow/digest.sh $$@ $(FLOW_COMMON) $(if $(filter-out 1_synth,$(2)),flow/common.tcl) flow/settings/$(1).tcl $(stage_script_$(2)) \
 	  $(if $(filter 1_synth,$(2)),$(DESIGNS_DIR)/$(1).json $$(call design_files,$(1)) LANES=$(LANES),constraints/$(1).sdc) \
 	  $(wildcard flow/hooks/$(1)/$(2).tcl) $(if $(3),$(BUILD_DIR)/$(1)/.$(3).inputs) \
+	  $(if $(call eco_skipped,$(1),$(2)),ECO=skipped) \
 	  $(if $(filter 2_floorplan,$(2)),$(if $(level_uses_$(1)),PARTITION_VIEWS=$(PARTITION_VIEWS)) \
 	    $(foreach used,$(level_uses_$(1)),$(BUILD_DIR)/$(used)/.$(partition_views_stage).inputs))
 
@@ -81,7 +90,7 @@ $(call stage_output,$(1),$(2)): $(BUILD_DIR)/$(1)/.$(2).inputs $(if $(3),$(call 
   $(if $(filter 2_floorplan,$(2)),$(foreach used,$(level_uses_$(1)),$(call stage_output,$(used),$(partition_views_stage))))
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "$(1): $(2)"
-	$$(if $$(filter 1_synth,$(2)),$$(call synthesis_command,$(1),$(2)),$$(call openroad_command,$(1),$(2)))
+	$$(if $$(filter 1_synth,$(2)),$$(call synthesis_command,$(1),$(2)),$$(if $$(call eco_skipped,$(1),$(2)),$$(call eco_skip_command,$(1)),$$(call openroad_command,$(1),$(2))))
 	@grep -h "^$(2):" $(BUILD_DIR)/$(1)/logs/$(2).log || true
 
 .PHONY: $(1)-$(call stage_name,$(2))

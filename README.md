@@ -104,6 +104,8 @@ the project's sign-off. Only its SIGNOFF PASS counts as signed off.
     make opu_part      # partition from synthesis to GDS and its hand-off views (abstract LEF, Liberty a corner, netlist, SPEF, SDC)
     make opu_cluster   # top from synthesis to GDS, reading the partition's hand-off views
     make opu_cluster-detail_place PARTITION_VIEWS=early   # top placement on the placed partition's early views
+    make opu_cluster ECO_SKIP_LEVELS=opu_cluster   # top to GDS with the routed database passed to final unchanged
+                       # (a first pass; a later build without it runs the ECO stage and every stage after it)
     make ir-early      # bump-fed IR analysis of the placed top with the partition's estimated power
     make power-sources # the IR feed points of both sign-off configurations, from the top's grid
     make signoff       # both levels to GDS, the sign-off command on each (recorded), the own checks on the final databases
