@@ -28,9 +28,9 @@ CLUSTER_SKEW_LIMIT_PS := 100
 expect_check_failure = status=0; $(1) || status=$$?; echo "bad case: exit $$status, expected 1"; test $$status -eq 1
 
 .PHONY: checks checks-cases
-checks: check-slvt check-reset-x check-scan-shift check-flat-timing check-clock-skew check-memory-test
+checks: check-slvt check-reset-x check-scan-shift check-flat-timing check-clock-skew check-memory-test check-ir-pins
 checks-cases: check-slvt-cases check-reset-x-cases check-scan-shift-cases check-flat-timing-cases check-clock-skew-cases \
-  check-memory-test-cases
+  check-memory-test-cases check-ir-pins-cases
 
 $(CHECKS_DIR)/netlists/opu_part.v: $(CHECK_PART_DB)
 	@mkdir -p $(@D)
@@ -185,3 +185,29 @@ check-memory-test-cases: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
 	grep "BIST_STATUS 0000100001 .*: done, history pass, partition 0 pass, partition 1 pass, partition 2 pass, \
 	partition 3 FAIL, partition 4 pass, partition 5 pass, partition 6 pass, partition 7 pass$$" \
 	  $(MEMORY_CASE_BUILD)/memory_test.log
+
+# static drop of the top to the partitions' supply pins, each partition drawing its current at the top's V6
+# vias on its pins, with the sign-off run's instance powers and layer resistances and the partition's own
+# sign-off power; it stands in for the sign-off analysis, which draws a hardened block's current at the
+# middle of each pin shape
+.PHONY: check-ir-pins check-ir-pins-cases
+CHECK_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/opu_cluster
+IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct = //p' signoff/opu_cluster.limits.toml)
+ir_pins_command = IR_DB=$(CHECK_CLUSTER_DB) IR_POWER=$(CHECK_SIGNOFF_RUN)/power/instances.tsv \
+  IR_BLOCK_W=$$(awk -F, '$$1 == "opu_part" && $$2 == "power_mw" { print $$3 / 1000 }' runs/signoff.csv) \
+  IR_BLOCK_MASTER=opu_part IR_MACRO_W="fakeram7_64x256 0.003" IR_OHMS=$(CHECK_SIGNOFF_RUN)/ir/VDD.tcl \
+  IR_SOURCE_SIZE=0.5 IR_SUPPLY=0.7 IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+  timeout 3600 openroad -no_init -no_splash -threads 1 -exit scripts/ir_pins.tcl
+
+check-ir-pins:
+	@mkdir -p $(CHECKS_DIR)/ir_pins
+	IR_SOURCES=signoff/opu_cluster.sources.toml IR_OUT=$(CHECKS_DIR)/ir_pins/vias \
+	  $(ir_pins_command) > $(CHECKS_DIR)/ir_pins/vias.log 2>&1; status=$$?; grep "^ir_pins:" $(CHECKS_DIR)/ir_pins/vias.log; exit $$status
+
+# bad case: the same top fed only by the bumps of its western half
+check-ir-pins-cases:
+	@mkdir -p $(CHECKS_DIR)/ir_pins
+	awk -F', *' '!/^ *\["M9"/ || $$2 + 0 < 400' signoff/opu_cluster.sources.toml > $(CHECKS_DIR)/ir_pins/west.sources.toml
+	$(call expect_check_failure,IR_SOURCES=$(CHECKS_DIR)/ir_pins/west.sources.toml IR_OUT=$(CHECKS_DIR)/ir_pins/west \
+	  $(ir_pins_command) > $(CHECKS_DIR)/ir_pins/west.log 2>&1)
+	grep "^ir_pins:" $(CHECKS_DIR)/ir_pins/west.log
