@@ -4,10 +4,13 @@ proc run_flat_timing {} {
   set mode [setting FLAT_MODE]
   set instances [read_flat_design FLAT flat_timing]
 
-  # the mode's constraints, with the clock trees as built; before the trees exist, with ideal clocks
+  # the mode's constraints, with the clock trees as built; before the trees exist, with ideal clocks. The port
+  # budgets count from the mean clock arrival (at_mean_arrival), which sees the trees only once the clocks are
+  # propagated, so the constraints are read with the trees marked as built
   set ::env(SIGNOFF_MODE) $mode
-  read_sdc [setting FLAT_SDC]
   set clocks [setting FLAT_CLOCKS propagated]
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
+  read_sdc [setting FLAT_SDC]
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   } elseif {$clocks eq "ideal"} {
