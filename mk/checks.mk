@@ -197,7 +197,7 @@ ir_pins_command = IR_DB=$(CHECK_CLUSTER_DB) IR_POWER=$(CHECK_SIGNOFF_RUN)/power/
   IR_BLOCK_W=$$(awk -F, '$$1 == "opu_part" && $$2 == "power_mw" { print $$3 / 1000 }' runs/signoff.csv) \
   IR_BLOCK_MASTER=opu_part IR_MACRO_W="fakeram7_64x256 0.003" IR_OHMS=$(CHECK_SIGNOFF_RUN)/ir/VDD.tcl \
   IR_SOURCE_SIZE=0.5 IR_SUPPLY=0.7 IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
-  timeout 3600 openroad -no_init -no_splash -threads 1 -exit scripts/ir_pins.tcl
+  timeout 7200 openroad -no_init -no_splash -threads 1 -exit scripts/ir_pins.tcl
 
 check-ir-pins:
 	@mkdir -p $(CHECKS_DIR)/ir_pins

@@ -541,6 +541,42 @@ measured before the clock tree and routing.
      - 
      - 
      - passed in 2,746 s
+   * - top-8 routed and recorded
+     - opu_cluster
+     - detailed route (2 h 22 min, fourteen threads), ECO stage skipped (ECO_SKIP_LEVELS, 25b8863), final, GDS; whole sign-off run recorded: SIGNOFF FAIL (failed: routing, and drc and sdc only on stale pending rows)
+     - -188.1 at SS (sign-off, extracted), 272 endpoints; output -117.5
+     - -7,802 (sign-off)
+     - -44.9 at FF (sign-off), 132 endpoints
+     - 0
+     - 9 router markers (shorts of net7041 at u_part7's edge); DRC on 574 windows, no judged marker
+     - 207,661 um2 of cells, 74.3%; 478.6 mW; drop 4.08% VDD, 4.33% VSS
+   * - ir_pins on top-8
+     - opu_cluster
+     - own analysis of top-8's final with the record's powers, each partition drawn at the top's V6 vias on its pins (c44a2dd)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.74% VDD, 0.88% VSS at the partition pins; 0.70% and 0.74% at the top's cells; on top-6's scratch final with the pins as drawn 4.12% (the trial: 4.08%); bad case (western bumps only) fails at 32.8%
+   * - own checks on top-8
+     - both
+     - SLVT, reset, scan shift, flat timing (46cb465), clock skew and memory test on the final netlists
+     - flat -311.1 at SS (func, capture, bist); -1.0 at FF
+     - 
+     - 
+     - 
+     - 
+     - flat hold -36.6 at FF (func, capture, bist), -7.5 in shift at FF, -2.1 at SS; SLVT 8.74%; reset and scan shift pass; cluster skew 168.2 ps SS, 85.3 ps FF (limit 100); memory test passes (33 memories)
+   * - CI on 72aa7c9
+     - all
+     - .ci/run on a clean clone with an empty HOME (ECO_SKIP_LEVELS, the ir_pins check), run beside the top's record and own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 5,190 s (86 min, under the record's load)
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
