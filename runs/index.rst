@@ -577,6 +577,15 @@ measured before the clock tree and routing.
      - 
      - 
      - passed in 5,190 s (86 min, under the record's load)
+   * - top-8 pending rows
+     - opu_cluster
+     - signoff run --only sdc,routing on top-8's final after the pending rows were brought to the record (not a record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sdc passes, 39 of 39 items (the removed row was its only failure); routing open under its new row (the 9 shorts of net7041)
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
