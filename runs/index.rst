@@ -543,7 +543,7 @@ measured before the clock tree and routing.
      - passed in 2,746 s
    * - top-8 routed and recorded
      - opu_cluster
-     - detailed route (2 h 22 min, fourteen threads), ECO stage skipped (ECO_SKIP_LEVELS, 25b8863), final, GDS; whole sign-off run recorded: SIGNOFF FAIL (failed: routing, and drc and sdc only on stale pending rows)
+     - detailed route (2 h 22 min, fourteen threads), ECO stage skipped (ECO_SKIP_LEVELS, 25b8863), final, GDS; whole sign-off run recorded (record committed in 70fc66e): SIGNOFF FAIL (failed: routing, and drc and sdc only on stale pending rows)
      - -188.1 at SS (sign-off, extracted), 272 endpoints; output -117.5
      - -7,802 (sign-off)
      - -44.9 at FF (sign-off), 132 endpoints
@@ -552,7 +552,7 @@ measured before the clock tree and routing.
      - 207,661 um2 of cells, 74.3%; 478.6 mW; drop 4.08% VDD, 4.33% VSS
    * - ir_pins on top-8
      - opu_cluster
-     - own analysis of top-8's final with the record's powers, each partition drawn at the top's V6 vias on its pins (c44a2dd)
+     - own analysis of top-8's final with the record's powers, each partition drawn at the top's V6 vias on its pins (c44a2dd; record in 70fc66e); a first model that tied all of a partition's vias to one node read 0.30% on top-6 and was dropped
      - 
      - 
      - 
@@ -561,7 +561,7 @@ measured before the clock tree and routing.
      - 0.74% VDD, 0.88% VSS at the partition pins; 0.70% and 0.74% at the top's cells; on top-6's scratch final with the pins as drawn 4.12% (the trial: 4.08%); bad case (western bumps only) fails at 32.8%
    * - own checks on top-8
      - both
-     - SLVT, reset, scan shift, flat timing (46cb465), clock skew and memory test on the final netlists
+     - SLVT, reset, scan shift, flat timing, clock skew and memory test on the final netlists (flat timing first run with the port budgets on the ideal edge, -702.7 ps hold, then again with 46cb465; records in 70fc66e)
      - flat -311.1 at SS (func, capture, bist); -1.0 at FF
      - 
      - 

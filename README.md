@@ -36,26 +36,26 @@ the partition's run on the current flow and its whole sign-off run; top-1 and to
 route-3's views (top-2 with the tree balanced at SS and FF); top-3 is the top on route-3's covered abstract; route-4
 is route-3's flow rebuilt from synthesis, and top-4 the top on route-4's views with the history memory under column 1;
 top-5 is top-4's flow on route-4's views written again with the pin wires joined to the pins; top-6 is top-5's
-flow on views whose joins stop at the pin strip, with the tree's and global route's repairs on M5's clock estimate; top-7 is top-6's flow with the die-edge strips closed to signals and the TAP budgets on the mean tck arrival; top-8 is top-7's flow with an 86 um spine.
+flow on views whose joins stop at the pin strip, with the tree's and global route's repairs on M5's clock estimate; top-7 is top-6's flow with the die-edge strips closed to signals and the TAP budgets on the mean tck arrival; top-8 is top-7's flow with an 86 um spine. top-8 routed and recorded is top-8 taken through its detailed route, final and GDS with the ECO stage skipped, and its whole sign-off run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top-8 -188.1 ps at SS, 272 endpoints, output -117.5 ps (sign-off record, detailed route with the ECO stage skipped); before it: top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route; top-6's scratch final -1,930.8 ps (trial); earlier runs in runs/top.rst, **open** | route-3, ec5c585; route-4, 2c30816; top-8 record, 25b8863; top-8, cfb580f; top-6 scratch final and trial sign-off, f0cd9f9 |
-| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top-8 -44.9 ps at FF, 132 endpoints, -23.8 ps at SS (sign-off record); before it: top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); top-6's scratch final -771.7 ps (trial), **open** | route-3, ec5c585; route-4, 2c30816; top-8 record, 25b8863; top-8, cfb580f; top-6 scratch final, f0cd9f9 |
-| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top-8 4.08% VDD, 4.33% VSS (sign-off record, the partitions joined at the middles of their pin straps, map runs/opu_cluster_ir_routed_top8.png); at the partition pins, joined at the top's V6 vias (own check ir_pins): 0.74% VDD, 0.88% VSS, 0.70% and 0.74% at the top's cells (map runs/opu_cluster_ir_pins_top8.png); early: 2.66% VDD on top-5's placement at a vectorless 268.7 mW a partition (same pin model), **open** (tool row) | route-3, ec5c585; top-8 record, 25b8863; ir_pins on top-8, c44a2dd; ir-early on top-5, c0a809c |
-| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 168.2 ps SS, 85.3 ps FF on top-8's final (flat, 75,498 flops; top-6's scratch final: 844.6 ps), **open** | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 46cb465 |
-| power at the virus load | | partition 56.4 mW, top 478.6 mW with the eight partitions (sign-off) | route-3, ec5c585; top-8 record, 25b8863 |
-| SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.74% on top-8's final | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 46cb465 |
-| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top-8's final: 8 chains of 9,431 to 9,440 flops pass, and the reset check passes on both final netlists | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 46cb465 |
-| memory test through the TAP | passes | passes on top-8's final netlists (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock | own checks on top-8, 46cb465; top-1, b69f3e3 |
-| DRC, LVS | clean | partition clean (sign-off); top-8: LVS passes, DRC on 574 windows has no judged marker (526,608 markers of rules that stock blocks break too), and the router's check finds 9 shorts of one net at u_part7's west edge, **open** | route-3, ec5c585; top-8 record, 25b8863 |
-| fabric input / output delay | 555 / 500 ps | constrained; early sign-off passes | CI, d244d29 |
-| norm-to-clip latency | at most 60 cycles | 44 | route-3 (bench in the sign-off run), ec5c585 |
-| throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle | route-3 (bench in the sign-off run), ec5c585 |
-| coverage | 90% lines and branches | partition 100% / 100%, top 100% / 99.5% | route-3, ec5c585; function.rst, 8cdd54c; top again on the divider change (divider function runs), b03ac33 |
-| mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 23 / 14 with the memory-fault bench, **open** | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top-8 -188.1 ps at SS, 272 endpoints, output -117.5 ps (sign-off record, detailed route with the ECO stage skipped); before it: top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route; top-6's scratch final -1,930.8 ps (trial); earlier runs in runs/top.rst, **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final and trial sign-off, f0cd9f9 |
+| hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top-8 -44.9 ps at FF, 132 endpoints, -23.8 ps at SS (sign-off record); before it: top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); top-6's scratch final -771.7 ps (trial), **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final, f0cd9f9 |
+| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top-8 4.08% VDD, 4.33% VSS (sign-off record, the partitions joined at the middles of their pin straps, map runs/opu_cluster_ir_routed_top8.png); at the partition pins, joined at the top's V6 vias (own check ir_pins): 0.74% VDD, 0.88% VSS, 0.70% and 0.74% at the top's cells (map runs/opu_cluster_ir_pins_top8.png); early: 2.66% VDD on top-5's placement at a vectorless 268.7 mW a partition (same pin model), **open** (tool row) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863); ir_pins on top-8, 70fc66e (script c44a2dd); ir-early on top-5, c0a809c |
+| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 168.2 ps SS, 85.3 ps FF on top-8's final (flat, 75,498 flops; top-6's scratch final: 844.6 ps), **open** | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
+| power at the virus load | | partition 56.4 mW, top 478.6 mW with the eight partitions (sign-off) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
+| SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.74% on top-8's final | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
+| scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top-8's final: 8 chains of 9,431 to 9,440 flops pass, and the reset check passes on both final netlists | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
+| memory test through the TAP | passes | passes on top-8's final netlists (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock | own checks on top-8, 70fc66e (flat timing script 46cb465); top-1, b69f3e3 |
+| DRC, LVS | clean | partition clean (sign-off); top-8: LVS passes, DRC on 574 windows has no judged marker (526,608 markers of rules that stock blocks break too), and the router's check finds 9 shorts of one net at u_part7's west edge, **open** | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
+| fabric input / output delay | 555 / 500 ps | constrained; top-8's record: port registers within the budget against the mean clock arrival in every mode, output setup -117.5 ps on fab_out_data[191] (156 of 675 outputs), input hold -44.9 ps at FF on fab_in_data[576], **open** | CI, d244d29; top-8 routed and recorded, 70fc66e |
+| norm-to-clip latency | at most 60 cycles | 44 (partition and top benches) | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
+| throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
+| coverage | 90% lines and branches | partition 100% / 100%; top 100% / 99.5% (1,382 of 1,382 lines, 580 of 583 branches, top-8's record) | route-3, ec5c585; function.rst, 8cdd54c; top-8 routed and recorded, 70fc66e |
+| mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 23 / 14 with the memory-fault bench (top-8's record: 76.7%, control 70.0%), **open** | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43; top-8 routed and recorded, 70fc66e |
 | cells per partition | about 28,000 | 70,884 at synthesis (66,760 without buffers and ties, sign-off), **open** | route-3, ec5c585 |
-| cells, top | about 16,000 | 32,828 at synthesis (32,917 before the divider change), **open** | top-4, b03ac33 |
+| cells, top | about 16,000 | 32,819 in top-8's synthesized netlist (sign-off record; 32,828 counted at top-4's synthesis, 32,917 before the divider change), **open** | top-8 routed and recorded, 70fc66e; top-4, b03ac33 |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
 Open beyond the table: the top's ECO stage, which top-8 skipped; flat timing across both levels on top-8's final (setup -311.1 ps at SS in func, capture and bist (read_pointer into u_part2/u_ingress.input_data[16]), hold -36.6 ps at FF (fab_in_data[576]) and -7.5 ps in shift at FF); the clock slew of 154.6 ps at TT; the partitions' 64 scan inputs behind the lockup latches (equiv, rtl); and the cell counts of both levels.
