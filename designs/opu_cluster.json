@@ -3,6 +3,7 @@
   "files": [
     "rtl/opu_cluster.sv",
     "rtl/opu_fabric_in.sv",
+    "rtl/opu_fabric_slice.sv",
     "rtl/opu_fabric_out.sv",
     "rtl/opu_norm_unit.sv",
     "rtl/opu_fp32_sqrt.sv",
@@ -31,6 +32,7 @@
     "rtl/opu_rsqrt.sv",
     "rtl/opu_rsqrt_table.sv",
     "rtl/opu_clock_gate.sv",
+    "rtl/opu_lockup_latch.sv",
     "rtl/opu_sram_256x64.sv",
     "rtl/opu_sram_256x128.sv"
   ],

@@ -47,6 +47,7 @@
     "files": [
       "rtl/opu_cluster.sv",
       "rtl/opu_fabric_in.sv",
+      "rtl/opu_fabric_slice.sv",
       "rtl/opu_fabric_out.sv",
       "rtl/opu_norm_unit.sv",
       "rtl/opu_fp32_sqrt.sv",
@@ -57,6 +58,7 @@
       "rtl/opu_bist_ctrl.sv",
       "rtl/opu_sync.sv",
       "rtl/opu_sync_tck.sv",
+      "rtl/opu_lockup_latch.sv",
       "tb/opu_tb.sv"
     ],
     "inc": [],

@@ -272,11 +272,17 @@ its valid and ready are both high. The following rules hold at every stream port
 ``in_ready`` is high while the partition's skid buffer is empty, the partition is out of reset and
 ``bist_mode`` is low. ``fab_in_ready`` is high while all of the following hold:
 
-- the top is out of reset and no memory test is running,
+- the top is out of reset and no memory test is running (``fab_in_ready`` is low from the cycle after
+  ``bist_mode`` rises),
 - the top is not waiting for acknowledges, that is, no last pass-1 beat has been taken since the last complete
   set of eight acknowledges (``fab_in_ready`` is low from the edge of the last pass-1 transfer),
-- the top's input register and skid buffer do not both hold a beat,
-- fewer than 7 step beats have been taken at ``fab_in`` and not yet sent on ``fab_out``.
+- every partition's stream stage has room for the beat in the top's input register, the beat of the current
+  cycle and the next one,
+- fewer than 10 step beats are held in the top and the partitions ahead of the output register, counting the
+  beat of the current cycle as a step beat.
+
+At most 11 step beats are therefore taken at ``fab_in`` and not yet sent on ``fab_out``: the 10 credits and the
+beat in the output register.
 
 The last rule applies to beats of every kind, because ready cannot depend on the kind of the next beat. The top
 holds every partition's ``out_ready`` high outside reset and never back-pressures a partition.
@@ -407,14 +413,15 @@ Fabric stream
 -------------
 
 ``fab_out`` carries only data beats. Fabric beat k holds the data beat of step k from every partition, slice p
-from partition p, and is offered once every partition's egress buffer holds its beat. The fabric beats leave in
+from partition p. It is loaded into the output register once every partition's egress buffer holds its beat,
+and offered from the next cycle straight from that register. The fabric beats leave in
 step order, one for every step beat taken at ``fab_in``, so the number of ``fab_out`` beats equals the number of
 idle, pass-1 and pass-2 beats taken, once the pipeline has drained. Coefficient, partial, acknowledge and weight
 amax beats never appear on the fabric ports.
 
-Beats taken at ``fab_in`` are forwarded to all eight partitions in order. The coefficient beat is forwarded
-ahead of any beat still waiting in the top's input register and skid buffer, but never splits a beat that some
-partitions have already taken. No pass-2 beat of a tensor is taken at ``fab_in`` before every partition has
+Beats taken at ``fab_in`` are forwarded to every partition in order, each through its own stream stage, and
+the stages do not wait for each other. Each stage offers the coefficient beat ahead of every beat queued in it,
+once the beat on offer has been taken by its partition. No pass-2 beat of a tensor is taken at ``fab_in`` before every partition has
 acknowledged the tensor's coefficient.
 
 Buffers
@@ -439,15 +446,21 @@ Buffers
    * - partial, acknowledge and weight amax
      - partition
      - one beat of each kind
-   * - input register and skid buffer
+   * - input register, sampling every cycle
      - top
-     - 2 beats
+     - 1 beat
+   * - stream stage of each partition
+     - top
+     - 4 beats
    * - egress buffer of each partition
      - top
-     - 9 data beats
-   * - step beats taken and not yet sent on ``fab_out``
+     - 10 data beats
+   * - output register
      - top
-     - 9
+     - 1 fabric beat
+   * - credits: step beats held ahead of the output register
+     - top
+     - 10
 
 Latency
 =======
@@ -463,12 +476,12 @@ Latency
    * - norm-to-clip: transfer of the last pass-1 beat at ``fab_in`` to the coefficient in every lane, whatever
        ``fab_out_ready`` does
      - 60
-     - 40
+     - 41
      - cycles
    * - measured figure: transfer of the last pass-1 beat to the transfer of the first pass-2 beat at ``fab_in``,
        the pass-2 beat held valid and ``fab_out_ready`` high (an upper bound of the line above)
      - 60
-     - 44
+     - 45
      - cycles
    * - step beat transfer at ``in`` to ``out_valid`` of its data beat, ``out_ready`` high and no other beat
        waiting
@@ -477,7 +490,7 @@ Latency
      - cycles
    * - step beat transfer at ``fab_in`` to ``fab_out_valid`` of its fabric beat, ``fab_out_ready`` high
      - 
-     - 6
+     - 8
      - cycles
    * - coefficient beat transfer at ``in`` to ``out_valid`` of the acknowledge, ``out_ready`` high and no step
        beat queued
@@ -492,8 +505,8 @@ Latency
 The parts of the planned norm-to-clip figure are listed in *Frogmouth-OPU cluster specification*, section
 Coefficient and latency. An assertion in the top checks in every run, under back-pressure too, that all eight
 acknowledges arrive within 60 cycles of the last pass-1 transfer. At full rate the top keeps one step beat a
-cycle moving: a credit is free again 9 cycles after its step beat's transfer (input register 1, partition
-handshake to ``out_valid`` 5, egress buffer write 1, registered send 1, credit return 1), and there are 9 credits.
+cycle moving: a credit can be used again 10 cycles after its step beat's transfer, and there are 10 credits.
+The round trip is derived in *Frogmouth-OPU cluster specification*, section Forwarding and flow control.
 
 Requests that meet
 ==================
@@ -520,9 +533,9 @@ outcome. Where the outcome does not depend on the order, the table says so.
    * - coefficient (or configuration) beat behind a step beat queued in the partition
      - Beats take effect in arrival order. The coefficient is loaded after the queued step beat has been
        consumed, so it never overtakes a step. In a legal stream no pass-2 beat can be queued ahead of it.
-   * - coefficient beat and a beat waiting in the top's input register or skid buffer
-     - The coefficient is forwarded first, once the beat currently being forwarded has been taken by every
-       partition. In a legal stream no step beat waits there, because ``fab_in_ready`` is low from the last
+   * - coefficient beat and a beat waiting in a partition's stream stage in the top
+     - The coefficient is offered first, once the beat on offer has been taken by that partition. In a legal
+       stream no step beat waits there, because ``fab_in_ready`` is low from the last
        pass-1 transfer until the acknowledges.
    * - read for update, write-back, drain and fill in one step
      - They never meet on one memory. In step kT + j, the read and the drain read bank j mod 2 of the active and
@@ -551,7 +564,8 @@ outcome. Where the outcome does not depend on the order, the table says so.
        full, and ``in_ready`` falls when the skid buffer fills. No beat is lost. The norm-to-clip bound does not
        hold then. Inside the cluster ``out_ready`` is low only in reset.
    * - ``fab_out_ready`` low at the top
-     - The egress buffers fill, and ``fab_in`` takes at most 7 step beats that have not been sent on ``fab_out``. Partial,
+     - The output register holds its beat, the egress buffers fill, and ``fab_in`` takes at most 11 step beats
+       that have not been sent on ``fab_out``. Partial,
        acknowledge and weight amax beats still reach the top, so the norm-to-clip bound holds.
    * - core reset in mid-traffic
      - Every beat in flight is discarded, and the step count, tensor state, configuration and coefficient banks
@@ -742,8 +756,8 @@ Through the TAP
      - about 2,568 ``clk`` cycles (2.85 us) and 3 ``tck`` cycles, 146 ``tck`` cycles in all
 
 The memory test controller starts a test only on a rising run bit seen after a core reset. A run bit that was
-already set when a core reset ended starts nothing until it has been written 0 and then 1. While ``bist_mode``
-is high, ``fab_in_ready`` is low.
+already set when a core reset ended starts nothing until it has been written 0 and then 1. ``fab_in_ready`` is
+low from the cycle after ``bist_mode`` rises until the cycle after it falls.
 
 At the partition
 ----------------
@@ -766,7 +780,10 @@ asynchronous reset and are in no chain.
 Each level has eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. At the top, chain i runs through
 the top's own segment and then through chain i of partitions 0 to 7, with a lockup latch at each partition
 boundary. The scan flip-flops have an inverting output, so every flip-flop inverts the bit it passes on. The
-chains are stitched by the flow, and the RTL ties ``scan_out`` to 0.
+top's RTL holds the lockup latches, each transparent while ``clk`` is low, and connects ``scan_out[i]`` to
+partition 7's ``scan_out[i]``. The flow stitches each level's own flip-flops: at the top between ``scan_in[i]``
+and the latch in front of partition 0, and in the partition from ``scan_in[i]`` to ``scan_out[i]``, which the
+partition's RTL ties to 0.
 
 .. list-table:: Modes
    :header-rows: 1

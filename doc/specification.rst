@@ -463,25 +463,89 @@ Top operation
 Forwarding and flow control
 ---------------------------
 
-``fab_in`` enters an input register and a one-beat skid buffer, like a partition's. Beats are forwarded to all
-eight partitions together, in order. The top never back-pressures a partition: it holds every ``out_ready`` high
-outside reset. Instead it keeps a credit count of free entries in the per-partition egress buffers. A step beat
-is accepted at ``fab_in`` only while every egress buffer has room for the data beats of all step beats accepted
-and not yet sent on ``fab_out``, the beats in the input register and skid buffer included. An accepted step beat
-can therefore always be forwarded at once, whatever ``fab_out_ready`` does. ``fab_in_ready`` is the AND of
-registers (the ready register, the registered reset, the registered memory test mode and the registered end of
-pass 1); the beat at the port goes straight into the input register, and the credit count sees it one cycle
-later, so the ready register assumes that each cycle's beat is a step beat that is taken.
+``fab_in`` enters an input register at the west edge, which samples the port on every cycle and has no clock
+gate. Each slice of the registered beat then goes to its own stream stage, which is placed beside its partition
+on the spine side. A stream stage is a FIFO of four beats whose entries are written through clock-gated banks.
+It keeps its own pointers and count, inserts the coefficient beat for its partition, and runs its own handshake
+(``in_valid``, ``in_ready``) with that partition, so the eight slices need not move in step. The write enable
+(``landed``) and the coefficient insertion pulse are registered once for each slice at their source, so no
+control net fans out across the die, and every long fabric wire runs from a register to a register.
 
-A ``fab_out`` beat is sent when every egress buffer holds a data beat; slice p is partition p's beat.
+The top never back-pressures a partition. It holds every ``out_ready`` high outside reset and flow-controls the
+partitions at ``fab_in`` instead. ``fab_in_ready`` is a register, and it is high in the next cycle only if every
+condition in the table holds at the current edge.
+
+.. list-table:: Conditions of ``fab_in_ready``
+   :header-rows: 1
+
+   * - condition
+     - formed from
+   * - ``rst_n`` and the top's registered reset are high
+     - the port and the reset register
+   * - ``bist_mode`` is low
+     - the memory test controller's register
+   * - no last pass-1 beat is taken at this edge, and no acknowledges are awaited
+     - ``fab_in_valid``, ``fab_in_data[3:0]``, the end-of-pass register and the registered completion of the
+       eight acknowledges
+   * - every stream stage has room: count + landed + ready < 4
+     - the count register of each stage, the landed register and the ready register
+   * - a credit is free: outstanding + landed step - released + ready < 10
+     - the credit register, the landed register and the kind of the landed beat, the release register and the
+       ready register
+
+Room and credits are checked from registered state only. The ready term counts the beat of the current cycle
+as taken and as a step beat, because ready cannot wait for the beat's kind. Every beat of every kind takes a
+FIFO entry, and only idle, pass-1 and pass-2 beats take credits.
+
+A stage's count reaches the west one cycle late, and three more beats can enter the stage before a partition
+that has stopped taking beats is seen: the beat in the input register, the beat of the current cycle and the
+one that the new ready admits. At full rate each stage holds one beat at every edge, which the partition takes
+at the next one, so four entries keep one beat a cycle moving.
+
+Each partition's egress buffer has 10 entries and there are 10 credits. A credit is taken when a step beat
+lands in the input register and is returned one cycle after its data beats move from the egress buffers into
+the output register. The beat in the output register is no longer counted, because it has left the egress
+buffers. The round trip at full rate is 10 cycles, so every step beat taken at ``fab_in`` can be forwarded at
+once.
+
+.. list-table:: Credit round trip at full rate
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register
+     - 1
+   * - stream stage
+     - 1
+   * - partition handshake to ``out_valid`` of the data beat
+     - 4
+   * - egress buffer write
+     - 1
+   * - move to the output register, with the release registered
+     - 1
+   * - credit return to the ready register
+     - 1
+   * - ready to the next transfer
+     - 1
+   * - round trip
+     - 10
+
+A ``fab_out`` beat is loaded into the output register when every egress buffer holds a data beat and the
+output register is empty or its beat leaves at this edge. Slice p is partition p's beat. The output register is
+written through one clock-gated bank per slice and keeps its beat while ``fab_out_ready`` is low, and
+``fab_out_data`` and ``fab_out_valid`` come straight from its flip-flops. ``fab_out_ready`` reaches only the
+bank enables, the egress buffer pops, the release register and ``fab_out_valid``.
 
 Coefficient and latency
 -----------------------
 
 After the handshake of the last pass-1 beat (last flag set), ``fab_in_ready`` stays low until every partition has
-acknowledged the tensor's coefficient, so no pass-2 beat is accepted before the coefficient, and none reaches a
-partition ahead of it. The top sends the coefficient beat to every partition as soon as the norm unit and the
-output scale are ready, ahead of any other beat.
+acknowledged the tensor's coefficient, so no pass-2 beat is accepted before the coefficient. The top sends the
+coefficient beat as soon as the norm unit and the output scale are ready. An insertion pulse, registered once for
+each slice, makes every stream stage capture the coefficient, skip flag, output scale and tensor number and
+offer the coefficient beat to its partition ahead of every beat queued in the stage, once the beat on offer has
+been taken. The coefficient therefore never waits behind a queued beat, and no pass-2 beat can reach a
+partition ahead of it.
 
 The latency from the handshake of the last pass-1 beat at ``fab_in`` to the coefficient in every lane is at most
 60 cycles, whatever ``fab_out_ready`` does. The testbench measures it from that handshake to the handshake of the
@@ -489,13 +553,13 @@ first pass-2 beat, with the pass-2 beat held valid and ``fab_out_ready`` high, w
 above. An assertion in the top checks, in every run, that all acknowledges arrive within 60 cycles of that
 handshake.
 
-.. list-table:: Norm-to-clip latency, planned cycles
+.. list-table:: Norm-to-clip latency
    :header-rows: 1
 
    * - step
      - cycles
-   * - top input register, partition input register
-     - 2
+   * - top input register, stream stage, partition input register
+     - 3
    * - decode, square and last accumulation
      - 4
    * - reduction of the partial sums
@@ -511,11 +575,13 @@ handshake.
    * - coefficient beat to every partition and into the lanes
      - 3
    * - planned latency
-     - 40
+     - 41
    * - acknowledge to the top, ``fab_in_ready`` raised, first pass-2 handshake
      - 4
    * - measured figure, planned
-     - 44
+     - 45
+   * - measured figure, testbench
+     - 45
 
 Weight amax history
 -------------------
@@ -534,16 +600,48 @@ Reset
 =====
 
 ``rst_n`` is synchronous and active low. Each level registers it once at its boundary, and the top drives every
-partition's ``rst_n`` from its registered copy. Every clock gate is open while reset is asserted. Holding
-``rst_n`` low for 2 cycles of ``clk`` resets every register of the core domain. While in reset and until the
-first rising edge of ``clk`` after the registered reset is released, every ``in_ready``, ``out_ready``,
-``fab_in_ready`` and valid output is low, so no port accepts or offers a transfer while the logic behind it is in
-reset.
+partition's ``rst_n`` from its registered copy. The top keeps separate registered copies for the west edge, the
+east edge, the spine and each partition with its stream stage. Every clock gate is open while reset is asserted.
+Holding ``rst_n`` low for 2 cycles of ``clk`` resets every register of the core domain.
+
+A registered ready or valid output is cleared from the reset one stage ahead of the logic that it guards. Its
+next state is formed from the port ``rst_n`` as well as from the registered copy that resets the logic, so it
+is low from the first rising edge that samples ``rst_n`` low, and it allows no transfer before the first edge at
+which the logic behind it runs again. ``fab_in_ready`` and ``fab_out_valid`` rise at the second rising edge that
+samples ``rst_n`` high. The rule holds for these outputs:
+
+.. list-table:: Ready and valid outputs around reset
+   :header-rows: 1
+
+   * - output
+     - stage ahead
+     - logic reset by
+   * - ``fab_in_ready``
+     - ``rst_n`` of the top
+     - west copy
+   * - ``fab_out_valid``
+     - ``rst_n`` of the top
+     - east copy
+   * - ``in_valid`` of each partition (stream stage)
+     - ``rst_n`` of the top
+     - that partition's copy
+   * - ``out_ready`` of each partition (the partition's copy itself)
+     - ``rst_n`` of the top
+     - east copy
+   * - ``in_ready`` and ``out_valid`` of the partition
+     - ``rst_n`` of the partition
+     - the partition's own copy
+
+A beat can still be transferred at the first edge that samples ``rst_n`` low, because the output that allowed it
+was set at the edge before. The logic behind the port is not yet in reset at that edge and takes the beat, and the
+next edge resets that logic, so the beat is discarded like every other beat in flight. The source must count it as
+transferred and lost. No port accepts or offers a transfer at any later edge of the reset.
 
 A core reset in mid-traffic discards every beat in flight, clears the step count, the tensor state, the
-configuration and coefficient banks, the egress buffers and credits, the norm unit and the history valid bits.
-Memory contents survive. The first tile after the reset has no predecessor, so its data beats drain empty words.
-The TAP and its registers are not affected. A memory test in progress is aborted, and its status reads not done.
+configuration and coefficient banks, the stream stages, the egress buffers, the output register's valid bit and
+the credits, the norm unit and the history valid bits. Memory contents survive. The first tile after the reset
+has no predecessor, so its data beats drain empty words. The TAP and its registers are not affected. A memory
+test in progress is aborted, and its status reads not done.
 
 ``trst_n`` is asynchronous and active low and resets the TAP alone: the TAP goes to Test-Logic-Reset, the
 instruction becomes IDCODE and the test control register clears, which ends any memory test (the memories return
@@ -575,8 +673,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (captures 0001).
 
 The run bit crosses into ``clk`` through a two-stage synchronizer. Its rising edge makes the memory test
 controller raise ``bist_mode`` to every partition and its own history memory, pulse ``bist_start`` one cycle
-later, run March C- on the history memory, and wait for every partition's ``bist_done``. While ``bist_mode`` is
-high, ``fab_in_ready`` is low. Status crosses back into ``tck`` through two-stage synchronizers. Clearing run
+later, run March C- on the history memory, and wait for every partition's ``bist_done``. From the cycle after
+``bist_mode`` rises until the cycle after it falls, ``fab_in_ready`` is low. Status crosses back into ``tck`` through two-stage synchronizers. Clearing run
 lowers ``bist_mode`` and clears the status. Mission traffic must be stopped while a memory test runs, and a core reset follows it, because the memories' contents are lost.
 
 Mode ``func`` relies on ``trst_n`` held low by the chip in mission mode, so ``bist_mode`` never leaves 0; a
@@ -586,18 +684,32 @@ Clocks, clock gating and scan
 =============================
 
 ``clk`` is the only functional clock. ``tck`` clocks only the TAP and the synchronizer stages that receive from
-the core domain. The scan shift clock arrives on ``clk``; the chip's test controller selects it outside the
+the core domain. The scan shift clock arrives on ``clk``. The chip's test controller selects it outside the
 cluster.
 
 Clock gates (``opu_clock_gate``, an integrated clock gate whose test enable is ``scan_en``) are enabled from
 occupancy and from the step advance, never from the pass. The update pipeline advances on the step signal,
-which is a register output buffered to its loads. The top's wide fabric registers are written through clock-gated
-banks, because ASAP7 has no flip-flop with an enable.
+which is a register output buffered to its loads. The top's wide fabric registers (stream stages, egress
+buffers and the output register) are written through clock-gated banks, because ASAP7 has no flip-flop with an
+enable. The fabric input register is the exception. It samples every cycle and has no clock gate, because an
+input register clocked late by a gate fails hold against an input delay of 0. The output register's banks are
+balanced to the same mean clock arrival as the input register, from which the port budgets count. Each stream
+stage is clocked from its partition's tap of the spine trunk, through a branch matched to the partition's
+insertion delay, so that the short hop into the partition's input register meets hold.
 
 Flip-flops of the core domain use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
 Every ``tck`` flip-flop keeps its asynchronous reset and stays out of the scan chains. Each partition has eight
 chains, and at the top chain i runs from ``scan_in[i]`` through the top's own segment and then partitions 0 to 7,
-with a lockup latch at each partition boundary. No chain or segment ends on a synchronizer's first stage.
+with a lockup latch in front of each partition. No chain or segment ends on a synchronizer's first stage.
+
+The 64 lockup latches are in the RTL, behind the wrapper ``opu_lockup_latch``, so the final netlist has an RTL
+partner for every storage element. A lockup latch is transparent while ``clk`` is low, so a partition's first
+flip-flop, which the partition's tree clocks later than the top's flip-flops, never sees the new bit on the edge
+that launched it. Synthesis maps the wrapper to ``DLLx3_ASAP7_75t_L``, the kit's strongest such latch, because it
+drives the partition's scan input across a channel. In the RTL the latch in front of partition 0 takes
+``scan_in[i]``, the latch in front of partition p takes partition p - 1's ``scan_out[i]``, and ``scan_out[i]`` is
+partition 7's ``scan_out[i]``. Scan insertion stitches the top's own flip-flops of chain i between ``scan_in[i]``
+and the latch in front of partition 0.
 
 Modes ``func``, ``shift``, ``capture`` and ``bist`` hold ``test_mode``, ``scan_en`` and ``bist_mode`` at (0, 0,
 0), (1, 1, 0), (1, 0, 0) and (0, 0, 1).
@@ -605,9 +717,39 @@ Modes ``func``, ``shift``, ``capture`` and ``bist`` hold ``test_mode``, ``scan_e
 Sizing
 ======
 
-``LANES`` is 1, the value nearest the planned 28,000 cells per partition. The first synthesis gave 70,888 cells
-for the partition and 30,626 for the top, so both exceed the plan's estimates; the run records give the figures
-and the reasons. The partition's core is sized from its scan netlist at 52% utilization, 3:2, which gives a die
+``LANES`` is 1, the least that the requirements allow. Their estimate of 28,000 cells a partition and 16,000 at
+the top does not hold even at one lane, so the planned size follows from the logic that the function needs.
+
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - part
+     - cells
+     - contents
+   * - update lane
+     - 57,600
+     - eleven FP32 multiplications, five FP32 additions and the reciprocal square root with its five fixed-point
+       products, pipelined for 900 MHz over L = 41 steps, with the 64-bit state word carried through every step
+       (5,964 flip-flops)
+   * - rest of the partition
+     - about 13,300
+     - norm lane, ingress and configuration banks, egress queue, state memory access, memory test
+   * - partition
+     - about 71,000
+     - 70,884 at synthesis with scan flip-flops
+   * - top before the stream stage
+     - about 33,000
+     - fabric input, egress buffers (eight partitions, nine entries of 83 bits), norm unit, history, TAP
+   * - top with the stream stage
+     - about 38,000 to 42,000
+     - a four-entry stream stage for each partition slice (4,800 flip-flops), the ungated input register
+       (1,200), the output register (664) and a tenth egress entry, in place of the skid buffer's 2,400
+       flip-flops; 42,143 at synthesis
+
+A full FP32 multiplier synthesizes to about 3,650 cells for 900 MHz under the flow's delay mapping (a radix-4
+Booth form was not smaller), so the multiplications alone exceed the estimate of a whole partition. The design is
+neither padded nor cut to meet an estimate. The ceilings that the sign-off size check judges (56,000 cells a
+partition and 32,000 at the top, at 1.5 times) are kept. The partition's core is sized from its scan netlist at 52% utilization, 3:2, which gives a die
 of 191.4 x 128.8 um, and the top's outline follows from two rows of four partitions (0 to 3 from west to east in
 the north row, 4 to 7 from east to west in the south row, so that the scan chains end at the west edge), an 86 um spine and 20 um
 port strips. The spine was planned at 56 um. The history memory stands in it and blocks M1 to M4 across 46.8 um

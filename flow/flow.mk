@@ -22,7 +22,7 @@ stage_name = $(word 2,$(subst _, ,$(1)))$(if $(word 3,$(subst _, ,$(1))),_$(word
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS_DIR)/$(1).json)
 
-stage_script_1_synth := flow/synth.tcl flow/opu_clock_gate.sv
+stage_script_1_synth := flow/synth.tcl flow/opu_clock_gate.sv flow/opu_lockup_latch.sv
 stage_script_2_floorplan := flow/floorplan.tcl flow/scan.tcl
 stage_script_3_place_macros := flow/place_macros.tcl
 stage_script_4_tapcell := flow/tapcell.tcl

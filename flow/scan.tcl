@@ -53,8 +53,9 @@ proc replace_scan_flops {enable_port excluded_clocks} {
 }
 
 # chains by location: flops in rows of a few microns, serpentine, cut into equal runs; each scan input
-# feeds one run, which then passes through the segments (hardened partitions) in order, with a lockup latch
-# in front of each, and each scan output reads the end of its chain, so the chains invert
+# feeds one run, so the chains invert. Without segments each scan output reads the end of its run. With
+# segments (hardened partitions), the RTL already carries each chain through them, with a lockup latch in
+# front of each, and the run is put between the scan input and the latch in front of the first segment.
 proc stitch_scan_chains {chains input_bus output_bus avoid_last segments lockup_master clock_port} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -70,7 +71,6 @@ proc stitch_scan_chains {chains input_bus output_bus avoid_last segments lockup_
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
   set count [llength $flops]
-  set latch_master [[ord::get_db] findMaster $lockup_master]
   set clock [[$block findBTerm $clock_port] getNet]
   set latches 0
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -80,30 +80,44 @@ proc stitch_scan_chains {chains input_bus output_bus avoid_last segments lockup_
     if {[llength $members] > 1 && [string match $avoid_last [[lindex $members end] getName]]} {
       set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
     }
-    set input [[$block findBTerm "$input_bus\[$chain\]"] getNet]
+    set port [$block findBTerm "$input_bus\[$chain\]"]
+    set input [$port getNet]
     foreach inst $members {
       [$inst findITerm SI] connect $input
       set input [[$inst findITerm QN] getNet]
     }
 
-    # segments: the lockup latch opens while the clock is low, so the next segment's first flop never
-    # sees the new value on the same edge
+    # every segment input must come from a lockup latch on the clock, fed by the previous segment or, in front
+    # of the first, by the scan input; the run then moves in front of the first latch
+    set upstream [$port getNet]
+    set first_latch_input ""
     foreach segment $segments {
-      set segment_input [[$block findInst $segment] findITerm "$input_bus\[$chain\]"]
-      $segment_input disconnect
-      set latch [odb::dbInst_create $block $latch_master ${segment}_scan_lockup_$chain]
-      [$latch findITerm D] connect $input
-      [$latch findITerm CLK] connect $clock
-      set latched [odb::dbNet_create $block ${segment}_scan_in_$chain]
-      [$latch findITerm Q] connect $latched
-      $segment_input connect $latched
-      set input [[[$block findInst $segment] findITerm "$output_bus\[$chain\]"] getNet]
+      set segment_net [[[$block findInst $segment] findITerm "$input_bus\[$chain\]"] getNet]
+      set latch ""
+      foreach iterm [$segment_net getITerms] {
+        if {[$iterm isOutputSignal]} { set latch [$iterm getInst] }
+      }
+      if {$latch eq "" || [[$latch getMaster] getName] ne $lockup_master} {
+        error "scan: $segment $input_bus\[$chain\] is not driven by a $lockup_master lockup latch"
+      }
+      set latch_input [$latch findITerm D]
+      if {[[$latch findITerm CLK] getNet] ne $clock || [$latch_input getNet] ne $upstream} {
+        error "scan: lockup latch [$latch getName] in front of $segment is off $clock_port or the chain"
+      }
+      if {$first_latch_input eq ""} { set first_latch_input $latch_input }
+      set upstream [[[$block findInst $segment] findITerm "$output_bus\[$chain\]"] getNet]
       incr latches
+    }
+    if {$first_latch_input ne ""} {
+      $first_latch_input disconnect
+      $first_latch_input connect $input
+      set input $upstream
     }
 
     # the scan output leaves its tie cell for the end of the chain
     set port [$block findBTerm "$output_bus\[$chain\]"]
     set tied [$port getNet]
+    if {$tied eq $input} continue
     $port disconnect
     $port connect $input
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {

@@ -16,11 +16,11 @@ foreach lib $liberty_files {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# the behavioural clock gate gives way to the kit's cell
+# the behavioural clock gate and lockup latch give way to the kit's cells
 set sources {}
 foreach file $::env(FLOW_RTL) {
-  if {[file tail $file] eq "opu_clock_gate.sv"} {
-    set file flow/opu_clock_gate.sv
+  if {[file tail $file] in {opu_clock_gate.sv opu_lockup_latch.sv}} {
+    set file flow/[file tail $file]
   }
   lappend sources $file
 }

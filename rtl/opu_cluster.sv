@@ -25,13 +25,14 @@ module opu_cluster #(
   output logic [7:0]    scan_out
 );
 
-  // egress entries per partition, and credits; a step beat takes 9 cycles from acceptance until its credit
-  // can be used again (input register 1, partition handshake to out_valid 5, buffer write 1, registered
-  // send 1, credit return 1)
-  localparam int DEPTH = 9;
+  // egress entries per partition, and credits; a step beat holds its credit for 10 cycles from acceptance
+  // (input register 1, stream stage 1, partition handshake to out_valid 4, egress write 1, move to the output
+  // register 1, credit return to the ready register 1, ready to the next transfer 1)
+  localparam int DEPTH = 10;
 
-  // chains are stitched by the flow
-  assign scan_out = '0;
+  // entries of each slice's stream stage: the beat in the input register, the beat of the current cycle
+  // and the next one, and the one the partition takes at the next edge, which the counts see a cycle late
+  localparam int SLICE_DEPTH = 4;
 
   // registered reset, one copy for each region of the die, all sampling rst_n on the same edge; keep stops
   // synthesis from merging the copies
@@ -65,9 +66,24 @@ module opu_cluster #(
   logic [7:0]        part_out_ready;
   logic [7:0]        part_bist_done;
   logic [7:0]        part_bist_fail;
+  logic [7:0][7:0]   part_scan_in;
   logic [7:0][7:0]   part_scan_out;
   logic              bist_mode;
   logic              bist_start;
+
+  // scan lockup latches in front of every partition; the flow puts the top's own segment of chain i
+  // between scan_in[i] and the latch in front of partition 0
+  for (genvar p = 0; p < 8; p++) begin : g_scan
+    for (genvar chain = 0; chain < 8; chain++) begin : g_chain
+      opu_lockup_latch u_lockup (
+        .clk (clk),
+        .d   (p == 0 ? scan_in[chain] : part_scan_out[p - 1][chain]),
+        .q   (part_scan_in[p][chain])
+      );
+    end
+  end
+
+  assign scan_out = part_scan_out[7];
 
   opu_part u_part0 (
     .clk        (clk),
@@ -84,7 +100,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in),
+    .scan_in    (part_scan_in[0]),
     .scan_out   (part_scan_out[0])
   );
 
@@ -103,7 +119,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[0]),
+    .scan_in    (part_scan_in[1]),
     .scan_out   (part_scan_out[1])
   );
 
@@ -122,7 +138,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[1]),
+    .scan_in    (part_scan_in[2]),
     .scan_out   (part_scan_out[2])
   );
 
@@ -141,7 +157,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[2]),
+    .scan_in    (part_scan_in[3]),
     .scan_out   (part_scan_out[3])
   );
 
@@ -160,7 +176,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[4]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[3]),
+    .scan_in    (part_scan_in[4]),
     .scan_out   (part_scan_out[4])
   );
 
@@ -179,7 +195,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[5]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[4]),
+    .scan_in    (part_scan_in[5]),
     .scan_out   (part_scan_out[5])
   );
 
@@ -198,7 +214,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[6]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[5]),
+    .scan_in    (part_scan_in[6]),
     .scan_out   (part_scan_out[6])
   );
 
@@ -217,7 +233,7 @@ module opu_cluster #(
     .bist_fail  (part_bist_fail[7]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (part_scan_out[6]),
+    .scan_in    (part_scan_in[7]),
     .scan_out   (part_scan_out[7])
   );
 
@@ -225,7 +241,7 @@ module opu_cluster #(
   assign part_out_ready = part_rst_n;
 
   // fabric input and output
-  logic             sent;
+  logic             released;
   logic             acks_done;
   logic             pass_end;
   logic [31:0]      threshold;
@@ -242,11 +258,14 @@ module opu_cluster #(
   logic             scale_valid;
 
   opu_fabric_in #(
-    .LANES (LANES),
-    .DEPTH (DEPTH)
+    .LANES       (LANES),
+    .DEPTH       (DEPTH),
+    .SLICE_DEPTH (SLICE_DEPTH)
   ) u_fabric_in (
     .clk              (clk),
+    .port_rst_n       (rst_n),
     .rst_n            (west_rst_n),
+    .slice_rst_n      (part_rst_n),
     .test_enable      (scan_en),
     .bist_mode        (bist_mode),
     .fab_in_data      (fab_in_data),
@@ -255,7 +274,7 @@ module opu_cluster #(
     .part_in_data     (part_in_data),
     .part_in_valid    (part_in_valid),
     .part_in_ready    (part_in_ready),
-    .sent             (sent),
+    .released         (released),
     .acks_done        (acks_done),
     .coefficient_done (coefficient_done),
     .coefficient      (coefficient),
@@ -272,6 +291,7 @@ module opu_cluster #(
     .DEPTH (DEPTH)
   ) u_fabric_out (
     .clk                 (clk),
+    .port_rst_n          (rst_n),
     .rst_n               (east_rst_n),
     .test_enable         (scan_en),
     .part_out_data       (part_out_data),
@@ -279,7 +299,7 @@ module opu_cluster #(
     .fab_out_data        (fab_out_data),
     .fab_out_valid       (fab_out_valid),
     .fab_out_ready       (fab_out_ready),
-    .sent                (sent),
+    .released            (released),
     .values              (values),
     .partials_done       (partials_done),
     .partials_non_finite (partials_non_finite),
@@ -383,7 +403,7 @@ module opu_cluster #(
   // the credits at the input keep every egress buffer from overflowing
   for (genvar p = 0; p < 8; p++) begin : g_egress_check
     assert property (@(posedge clk) disable iff (!rst_n || !east_rst_n)
-      u_fabric_out.data_arriving[p] |-> u_fabric_out.g_buffer[p].count != 4'(DEPTH) || u_fabric_out.send);
+      u_fabric_out.data_arriving[p] |-> u_fabric_out.g_buffer[p].count != 4'(DEPTH) || u_fabric_out.load);
   end
 
   // the run bit crosses in two clk edges and bist_mode follows on the third

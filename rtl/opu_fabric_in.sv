@@ -1,9 +1,12 @@
 module opu_fabric_in #(
   parameter int LANES = 1,
-  parameter int DEPTH = 9
+  parameter int DEPTH = 10,
+  parameter int SLICE_DEPTH = 4
 ) (
   input  logic                    clk,
+  input  logic                    port_rst_n,
   input  logic                    rst_n,
+  input  logic [7:0]              slice_rst_n,
   input  logic                    test_enable,
   input  logic                    bist_mode,
 
@@ -15,7 +18,7 @@ module opu_fabric_in #(
   output logic [7:0]              part_in_valid,
   input  logic [7:0]              part_in_ready,
 
-  input  logic                    sent,
+  input  logic                    released,
   input  logic                    acks_done,
 
   input  logic                    coefficient_done,
@@ -32,166 +35,142 @@ module opu_fabric_in #(
   // slot 1 is not stored at one lane, but a page-0 configuration reaches payload bit 133
   localparam int STORED = LANES == 2 ? 160 : 150;
   localparam int CREDIT = $clog2(DEPTH + 1);
+  localparam int SLICE_COUNT = $clog2(SLICE_DEPTH + 1);
 
-  // the port goes straight into registers; what a beat was is known one cycle after its transfer
-  logic       push;
-  logic [2:0] kind;
-  logic       last_push;
-  logic       landed;
-  logic       landed_step;
-  logic       ready;
+  // input port register, sampling every cycle
+  logic [7:0][STORED-1:0] input_data;
 
-  assign push = fab_in_valid && fab_in_ready;
-  assign kind = fab_in_data[2:0];
-  assign last_push = push && kind == 3'd2 && fab_in_data[3];
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      input_data[p] <= fab_in_data[160 * p +: STORED];
+    end
+  end
+
+  // the end of pass 1 is taken from the port, so that ready is already low for the next edge; landed has
+  // the same next state as the slices' copies, and keep stops synthesis from merging it into one of them
+  logic            ready;
+  (* keep *) logic landed;
+  logic            last_pass1;
+
+  assign fab_in_ready = ready;
+  assign last_pass1 = fab_in_valid && ready && fab_in_data[2:0] == 3'd2 && fab_in_data[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed <= 1'b0;
-      landed_step <= 1'b0;
       pass_end <= 1'b0;
     end else begin
-      landed <= push;
-      landed_step <= push && (kind == 3'd0 || kind == 3'd2 || kind == 3'd3);
-      pass_end <= last_push;
+      landed <= fab_in_valid && ready;
+      pass_end <= last_pass1;
     end
   end
 
-  // input register and skid buffer; a beat lands in the entry after the last one known to hold a beat
-  logic       landing_entry;
-  logic       write_entry;
-  logic       read_pointer;
-  logic [1:0] count;
-  logic [1:0] count_next;
-  logic       head_valid;
-  logic       pop;
-
-  assign write_entry = landing_entry ^ landed;
-  assign head_valid = count != 2'd0 || landed;
-  assign count_next = count + 2'(landed) - 2'(pop);
-
-  logic [1:0][7:0][STORED-1:0] buffer;
-
-  for (genvar e = 0; e < 2; e++) begin : g_entry
-    for (genvar p = 0; p < 8; p++) begin : g_slice
-      logic              slice_clk;
-      logic [STORED-1:0] stored;
-
-      opu_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      ((fab_in_valid && ready && write_entry == 1'(e)) || !rst_n),
-        .test_enable (test_enable),
-        .gated_clk   (slice_clk)
-      );
-
-      always_ff @(posedge slice_clk) begin
-        stored <= fab_in_data[160 * p +: STORED];
-      end
-
-      assign buffer[e][p] = stored;
-    end
-  end
-
-  // coefficient beat, ahead of any other beat
+  // coefficient beat, inserted by every slice once the output scale is known
   logic coefficient_waiting;
-  logic select_coefficient;
-  logic item_valid;
-  logic [7:0] taken;
-  logic [7:0] handshake;
-  logic complete;
-  logic [62:0] coefficient_beat;
+  logic coefficient_ready;
 
-  assign item_valid = select_coefficient || head_valid;
-  assign part_in_valid = {8{item_valid && rst_n}} & ~taken;
-  assign handshake = part_in_valid & part_in_ready;
-  assign complete = item_valid && (taken | handshake) == 8'hff;
-  assign pop = complete && !select_coefficient;
-  assign coefficient_beat = {tensor, skip, scale_code, coefficient, 16'h0004};
+  assign coefficient_ready = (coefficient_done || coefficient_waiting) && scale_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       coefficient_waiting <= 1'b0;
-      select_coefficient <= 1'b0;
-      taken <= 8'd0;
-    end else begin
-      taken <= complete ? 8'd0 : taken | handshake;
-      if (coefficient_done)
-        coefficient_waiting <= 1'b1;
-      else if (select_coefficient && complete)
-        coefficient_waiting <= 1'b0;
-      if (select_coefficient)
-        select_coefficient <= !complete;
-      else
-        select_coefficient <= coefficient_waiting && scale_valid && (!head_valid || complete);
+    else
+      coefficient_waiting <= (coefficient_done || coefficient_waiting) && !scale_valid;
+  end
+
+  // stream stage beside each partition; landed and insert are copied at the source, one copy a slice, and
+  // keep stops synthesis from merging the copies back into one net that crosses the die
+  logic [7:0][SLICE_COUNT-1:0] slice_count;
+
+  for (genvar p = 0; p < 8; p++) begin : g_slice
+    (* keep *) logic landed_copy;
+    (* keep *) logic insert_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        landed_copy <= 1'b0;
+        insert_copy <= 1'b0;
+      end else begin
+        landed_copy <= fab_in_valid && ready;
+        insert_copy <= coefficient_ready;
+      end
+    end
+
+    opu_fabric_slice #(
+      .STORED (STORED),
+      .DEPTH  (SLICE_DEPTH)
+    ) u_slice (
+      .clk                (clk),
+      .port_rst_n         (port_rst_n),
+      .rst_n              (slice_rst_n[p]),
+      .test_enable        (test_enable),
+      .landed             (landed_copy),
+      .beat               (input_data[p]),
+      .count              (slice_count[p]),
+      .insert             (insert_copy),
+      .coefficient_fields ({tensor, skip, scale_code, coefficient}),
+      .part_in_data       (part_in_data[p]),
+      .part_in_valid      (part_in_valid[p]),
+      .part_in_ready      (part_in_ready[p])
+    );
+  end
+
+  // room in every slice for the landed beat, the beat of this cycle and the next one, from the slices'
+  // registered counts
+  logic slice_room;
+
+  always_comb begin
+    slice_room = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      if (SLICE_COUNT'(slice_count[p] + SLICE_COUNT'(landed) + SLICE_COUNT'(ready)) >= SLICE_COUNT'(SLICE_DEPTH))
+        slice_room = 1'b0;
     end
   end
 
-  // forwarding to every partition; bits a coefficient beat does not use keep the head's contents
-  for (genvar p = 0; p < 8; p++) begin : g_forward
-    logic [STORED-1:0] head;
-
-    assign head = buffer[read_pointer][p];
-    assign part_in_data[p][62:0] = select_coefficient ? coefficient_beat : head[62:0];
-    assign part_in_data[p][STORED-1:63] = head[STORED-1:63];
-    if (STORED < 160) begin : g_unused
-      assign part_in_data[p][159:STORED] = '0;
-    end
-  end
-
-  // credits for the data beats of accepted steps not yet sent, kept from the registered handshakes of the
-  // previous cycle; ready assumes that the beat of the current cycle is a step and is taken, and that no
-  // beat leaves on fab_out meanwhile
+  // credits for the data beats of accepted steps not yet taken from the egress buffers; ready assumes that
+  // the beat of the current cycle is a step and is taken, and that no egress entry is freed meanwhile
+  logic              landed_step;
   logic [CREDIT-1:0] outstanding;
   logic [CREDIT-1:0] outstanding_next;
   logic              waiting_acks;
   logic              waiting_acks_next;
   logic              ready_next;
 
-  // ready falls in the cycle the registered reset or the memory test mode rises, and in the cycle after the
-  // last pass-1 transfer, before the bookkeeping has seen that transfer
-  assign fab_in_ready = ready && !pass_end && rst_n && !bist_mode;
-
-  assign outstanding_next = outstanding + CREDIT'(landed_step) - CREDIT'(sent);
+  assign landed_step = landed && (input_data[0][2:0] == 3'd0 || input_data[0][2:0] == 3'd2
+                                  || input_data[0][2:0] == 3'd3);
+  assign outstanding_next = outstanding + CREDIT'(landed_step) - CREDIT'(released);
   assign waiting_acks_next = pass_end || (waiting_acks && !acks_done);
-  assign ready_next = !bist_mode && !waiting_acks_next && count_next + 2'(ready) < 2'd2
+
+  // ready falls on the first edge that samples the port reset, one edge ahead of the logic it guards
+  assign ready_next = port_rst_n && !bist_mode && !last_pass1 && !waiting_acks_next && slice_room
                    && outstanding_next + CREDIT'(ready) < CREDIT'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landing_entry <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= 2'd0;
       outstanding <= '0;
       waiting_acks <= 1'b0;
       ready <= 1'b0;
     end else begin
-      landing_entry <= write_entry;
-      count <= count_next;
       outstanding <= outstanding_next;
       waiting_acks <= waiting_acks_next;
       ready <= ready_next;
-      if (pop)
-        read_pointer <= !read_pointer;
     end
   end
 
-  // slice 0 configuration for the norm unit and the history, from the landed beat
-  logic [STORED-1:0] landed_beat;
-  logic              threshold_clk;
-  logic              tensor_clk;
-
-  assign landed_beat = buffer[landing_entry][0];
+  // slice 0 configuration for the norm unit and the history
+  logic threshold_clk;
+  logic tensor_clk;
 
   opu_clock_gate u_threshold_clock_gate (
     .clk         (clk),
-    .enable      ((landed && landed_beat[2:0] == 3'd1 && landed_beat[4]) || !rst_n),
+    .enable      ((landed && input_data[0][2:0] == 3'd1 && input_data[0][4]) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (threshold_clk)
   );
 
   opu_clock_gate u_tensor_clock_gate (
     .clk         (clk),
-    .enable      ((landed && landed_beat[2:0] == 3'd1 && !landed_beat[4]) || !rst_n),
+    .enable      ((landed && input_data[0][2:0] == 3'd1 && !input_data[0][4]) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (tensor_clk)
   );
@@ -200,14 +179,14 @@ module opu_fabric_in #(
     if (!rst_n)
       threshold <= 32'd0;
     else
-      threshold <= landed_beat[143:112];
+      threshold <= input_data[0][143:112];
   end
 
   always_ff @(posedge tensor_clk) begin
     if (!rst_n)
       tensor <= 6'd0;
     else
-      tensor <= landed_beat[149:144];
+      tensor <= input_data[0][149:144];
   end
 
 endmodule

@@ -1,8 +1,9 @@
 module opu_fabric_out #(
   parameter int LANES = 1,
-  parameter int DEPTH = 9
+  parameter int DEPTH = 10
 ) (
   input  logic                    clk,
+  input  logic                    port_rst_n,
   input  logic                    rst_n,
   input  logic                    test_enable,
 
@@ -12,7 +13,7 @@ module opu_fabric_out #(
   output logic [1279:0]           fab_out_data,
   output logic                    fab_out_valid,
   input  logic                    fab_out_ready,
-  output logic                    sent,
+  output logic                    released,
 
   output logic [7:0][31:0]        values,
   output logic                    partials_done,
@@ -109,51 +110,54 @@ module opu_fabric_out #(
     end
   end
 
-  // egress buffers, written through one clock gate per entry, read together
-  logic       send;
+  // output register, loaded when every egress buffer holds a beat and the port's beat leaves or none is
+  // there; fab_out_ready reaches only the bank enables, the pops, released and fab_out_valid
   logic [7:0] buffer_filled;
+  logic       buffers_filled;
+  logic       load;
 
-  assign fab_out_valid = buffer_filled == 8'hff && rst_n;
-  assign send = fab_out_valid && fab_out_ready;
+  assign buffers_filled = buffer_filled == 8'hff;
+  assign load = buffers_filled && (!fab_out_valid || fab_out_ready);
 
+  // fab_out_valid falls on the first edge that samples the port reset, one edge ahead of this logic's own
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      sent <= 1'b0;
-    else
-      sent <= send;
+    if (!rst_n) begin
+      fab_out_valid <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      fab_out_valid <= port_rst_n && (load || (fab_out_valid && !fab_out_ready));
+      released <= load;
+    end
   end
 
+  // egress buffers, written through one clock gate per entry
   for (genvar p = 0; p < 8; p++) begin : g_buffer
-    // each buffer keeps its own copy of the read select, which shortens the select's fanout to the port
+    // each buffer keeps its own copy of the read select, which shortens the select's fanout
     (* keep *) logic [DEPTH-1:0] read_select;
     logic [DEPTH-1:0]            write_select;
     logic [COUNT-1:0]            count;
-    logic [COUNT-1:0]            count_next;
+    logic [COUNT-1:0]            count_kept;
     logic                        filled;
     logic [ENTRY-1:0]            written;
     logic [DEPTH-1:0][ENTRY-1:0] entries;
     logic [ENTRY-1:0]            head;
-    logic [159:0]                slice;
 
     assign written = {part_out_data[p][16 +: SLOTS], part_out_data[p][14 +: LANES], part_out_data[p][12 +: LANES],
                       part_out_data[p][11:3]};
-    assign count_next = count + COUNT'(data_arriving[p]) - COUNT'(send);
+    assign count_kept = count + COUNT'(data_arriving[p]);
 
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        read_select <= DEPTH'(1);
-      else if (send)
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-    end
-
+    // both outcomes of the pop are formed ahead, so that fab_out_ready only selects between them
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        read_select <= DEPTH'(1);
         write_select <= DEPTH'(1);
         count <= '0;
         filled <= 1'b0;
       end else begin
-        count <= count_next;
-        filled <= count_next != '0;
+        count <= load ? count_kept - 1'b1 : count_kept;
+        filled <= load ? count_kept > COUNT'(1) : count_kept != '0;
+        if (load)
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         if (data_arriving[p])
           write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
@@ -184,16 +188,33 @@ module opu_fabric_out #(
       end
     end
 
+    assign buffer_filled[p] = filled;
+
+    // output bank of slice p, holding its beat while fab_out_ready is low
+    logic             bank_clk;
+    logic [ENTRY-1:0] bank;
+    logic [159:0]     slice;
+
+    opu_clock_gate u_bank_clock_gate (
+      .clk         (clk),
+      .enable      (load || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank <= head;
+    end
+
     // header fields back in place, kind data, unused lane bits zero
     always_comb begin
       slice = '0;
-      slice[11:3] = head[8:0];
-      slice[12 +: LANES] = head[9 +: LANES];
-      slice[14 +: LANES] = head[9 + LANES +: LANES];
-      slice[16 +: SLOTS] = head[9 + 2 * LANES +: SLOTS];
+      slice[11:3] = bank[8:0];
+      slice[12 +: LANES] = bank[9 +: LANES];
+      slice[14 +: LANES] = bank[9 + LANES +: LANES];
+      slice[16 +: SLOTS] = bank[9 + 2 * LANES +: SLOTS];
     end
 
-    assign buffer_filled[p] = filled;
     assign fab_out_data[160 * p +: 160] = slice;
   end
 

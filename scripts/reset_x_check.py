@@ -16,7 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CANNOT_RUN = 2
 
 
-# the scan flop and the lockup latch come in only after synthesis
+# the scan flop comes in only after synthesis
 ALWAYS_PROBED = {"DFFHQNx1_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R", "ICGx1_ASAP7_75t_R", "DLLx1_ASAP7_75t_R"}
 
 

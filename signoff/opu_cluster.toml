@@ -61,9 +61,9 @@ scheme = "synchroniser"
 from = ["u_tap.*"]
 reason = "the memory test run bit crosses from tck into clk through a two-stage synchronizer"
 
-# the scan chains pass each partition boundary through a negative-level lockup latch (scan insertion at the
-# floorplan), so that a chain crossing from the top's flops into a partition, whose flops the partition's own
-# tree clocks later, shifts one bit per edge
+# the scan chains pass each partition boundary through a negative-level lockup latch (opu_lockup_latch in the
+# RTL), so that a chain crossing from the top's flops into a partition, whose flops the partition's own tree
+# clocks later, shifts one bit per edge
 # the memory test's status bits cross from clk into tck through the TAP's two-stage status synchronizer
 [[crossing]]
 scheme = "synchroniser"
@@ -78,8 +78,8 @@ reason = "trst_n resets the TAP alone and is asynchronous; the chip releases it 
 
 [[allow]]
 what = "latch"
-names = ["u_part*_scan_lockup_*"]
-reason = "scan lockup latches at the partition boundaries, inserted with the chains"
+names = ["g_scan*u_lockup*"]
+reason = "scan lockup latches at the partition boundaries (opu_lockup_latch)"
 
 # fab_out carries data beats only (kind 0), and at one lane slot 1 and the header bits 13 and 15 are zero on
 # output (interface, Field positions): in each 160-bit slice p, bits 160p+2:160p, 160p+13, 160p+15 and
@@ -171,7 +171,7 @@ reason = "bits 159:150 of every fabric slice lie in slot 1 outside every inward 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports and ties scan_out low"
+reason = "scan flops are swapped in and the top's own segment is stitched after synthesis, between scan_in and the first lockup latch of each chain"
 
 # stuck cells bound into the memory models, found by the memory test through the TAP
 [[extra_bench]]

@@ -21,7 +21,7 @@ set scan_chains 8
 set scan_avoid_last {*first_stage*}
 # after the top's own flops, chain i passes through partitions 0 to 7 in floorplan order
 set scan_segments {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
-set lockup_master DLLx1_ASAP7_75t_L
+set lockup_master DLLx3_ASAP7_75t_L
 set scan_exclude_clocks {tck}
 
 # macro and pin placement
