@@ -27,8 +27,15 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1111
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# the memory test controller's mode register; its QN pin is high while bist_mode is low
-set bist_mode_register [get_pins {u_bist_ctrl.bist_mode$_SDFF_PN0_/QN}]
+# the memory test controller's mode register, found as the one register behind the top's bist_mode net,
+# since synthesis names a register after its cell type; a QN output is high while bist_mode is low
+set bist_mode_register [get_fanin -to [get_nets bist_mode] -flat -only_cells -startpoints_only]
+set bist_mode_clock [get_pins -quiet -of_objects $bist_mode_register -filter "is_register_clock == 1"]
+set bist_mode_pin [get_pins -quiet -of_objects $bist_mode_register -filter "direction == output"]
+if {[llength $bist_mode_register] != 1 || [llength $bist_mode_clock] != 1 || [llength $bist_mode_pin] != 1} {
+  error "bist_mode: the net is not driven from exactly one register"
+}
+set bist_mode_off [expr {[get_property $bist_mode_pin lib_pin_name] eq "QN"}]
 
 # test controls by mode
 switch $mode {
@@ -38,7 +45,7 @@ switch $mode {
     # mission mode: flops capture functional data
     set_case_analysis 0 [get_ports scan_en]
     # mission mode: trst_n is held low by the chip, so the controller never leaves bist_mode low
-    set_case_analysis 1 $bist_mode_register
+    set_case_analysis $bist_mode_off $bist_mode_pin
   }
   shift {
     # scan shift: test mode on
@@ -52,7 +59,7 @@ switch $mode {
     # scan capture: flops capture functional data at the core period
     set_case_analysis 0 [get_ports scan_en]
     # scan capture: patterns load the mode register low, and it shifts freely in shift mode
-    set_case_analysis 1 $bist_mode_register
+    set_case_analysis $bist_mode_off $bist_mode_pin
   }
   bist {
     # memory test: scan is off
@@ -60,7 +67,7 @@ switch $mode {
     # memory test: flops capture functional data
     set_case_analysis 0 [get_ports scan_en]
     # memory test: the controller holds the memories on their test path at the core period
-    set_case_analysis 0 $bist_mode_register
+    set_case_analysis [expr {!$bist_mode_off}] $bist_mode_pin
   }
 }
 
