@@ -594,7 +594,9 @@ written back, or written as the new entry and fifteen zeros when the row is not 
 tensor's coefficient is formed from its row after every weight amax beat that arrived before the tensor's last
 pass-1 beat was accepted. A tensor's weight amax beats always arrive during the next tensor's pass 1, which is at
 least one tile long, so the next use of any row sees the update. When an update and a scale read want the memory
-in the same cycle, the update goes first.
+in the same cycle, the update goes first. The memory is read exactly once for each scale request and once for
+each update, whether the row is valid or not, and written once for each update. It is not accessed otherwise
+outside a memory test.
 
 Reset
 =====
@@ -696,6 +698,13 @@ input register clocked late by a gate fails hold against an input delay of 0. Th
 balanced to the same mean clock arrival as the input register, from which the port budgets count. Each stream
 stage is clocked from its partition's tap of the spine trunk, through a branch matched to the partition's
 insertion delay, so that the short hop into the partition's input register meets hold.
+
+A clock gate is enabled only while the logic behind it holds or receives work, and while reset is asserted.
+When every step beat taken at ``fab_in`` has left on ``fab_out``, no beat has been taken since and no memory
+test runs, every clock gate of both levels is closed within 32 cycles of the last ``fab_out`` transfer. From
+the first pass-2 beat of a tensor taken at ``fab_in`` until the next configuration or pass-1 beat is taken, the
+gates of the norm lanes, the norm unit, the history's amax reduction and each partition's control-beat register
+are closed, since the previous tensor's weight amax beats have arrived during this tensor's pass 1.
 
 Flip-flops of the core domain use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
 Every ``tck`` flip-flop keeps its asynchronous reset and stays out of the scan chains. Each partition has eight

@@ -11,6 +11,13 @@ module opu_fault_tb;
   localparam int MODE_SETTLE_CYCLES = 8;
   localparam real TCK_HALF_NS = 10.0;
   localparam real WATCHDOG_NS = 40000.0;
+  localparam int MAX_BEATS = 4096;
+  localparam int META_WORDS = 64;
+  localparam int META_SEGMENT_BASE = 16;
+  localparam int TRAFFIC_LIMIT = 8000;
+  localparam int QUIET_SETTLE_CYCLES = 32;
+  localparam int QUIET_CYCLES = 64;
+  localparam logic [2:0] KIND_PASS2 = 3'd3;
   localparam logic [31:0] IDCODE_VALUE = 32'h0F0A1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam logic [3:0] IR_BIST_CONTROL = 4'b0010;
@@ -66,6 +73,18 @@ module opu_fault_tb;
   int history_address;
   int history_bit;
   bit history_value;
+
+  // traffic after the memory tests: a stream of the main bench's cases, with the history memory's accesses
+  // counted and the clock gates watched
+  logic [BEAT_BITS-1:0] stim [MAX_BEATS];
+  logic [31:0] meta [META_WORDS];
+  int history_reads = 0;
+  int history_writes = 0;
+  bit history_counting = 0;
+  int gates_watched = 0;
+  int gate_openings = 0;
+  bit gates_quiet = 0;
+  bit norm_quiet = 0;
 
   string test_name;
   real period_ns;
@@ -258,6 +277,82 @@ module opu_fault_tb;
     $finish;
   end
 
+  // one stream from reset, fab_out always ready; the main bench compares its beats, this one counts the history
+  // memory's accesses against one read per scale request and per update and one write per update, and holds the
+  // clock gates closed where their logic is idle
+  task automatic traffic(string case_name);
+    int stim_count;
+    int expect_count;
+    int position;
+    int received;
+    int cycles;
+    bit offered;
+    bit quiet_next;
+
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      stim[i] = '1;
+    end
+    $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
+    $readmemh({"tests/cases/", case_name, "/stim.hex"}, stim);
+    stim_count = int'(meta[META_SEGMENT_BASE]);
+    expect_count = int'(meta[META_SEGMENT_BASE + 1]);
+    if (meta[0] != 32'd1 || stim_count < 1 || stim_count >= MAX_BEATS || stim[stim_count - 1] === '1) begin
+      fail($sformatf("tests/cases/%s is not a one-segment stream of at most %0d beats", case_name, MAX_BEATS));
+      return;
+    end
+
+    // core reset, which also follows every memory test
+    @(negedge clk);
+    rst_n = 0;
+    repeat (3) @(negedge clk);
+    history_reads = 0;
+    history_writes = 0;
+    history_counting = 1;
+    rst_n = 1;
+
+    // handshakes of the next rising edge, resolved at the falling edge
+    position = 0;
+    received = 0;
+    cycles = 0;
+    quiet_next = 0;
+    while ((position < stim_count || received < expect_count) && cycles < TRAFFIC_LIMIT) begin
+      @(negedge clk);
+      cycles++;
+      norm_quiet = quiet_next;
+      if (fab_out_valid === 1'b1) begin
+        received++;
+      end
+      offered = position < stim_count;
+      fab_in_valid = offered;
+      fab_in_data = offered ? stim[position] : '0;
+      if (offered && fab_in_ready === 1'b1) begin
+        quiet_next = stim[position][2:0] == KIND_PASS2;
+        if (!quiet_next) begin
+          norm_quiet = 0;
+        end
+        position++;
+      end
+    end
+    fab_in_valid = 0;
+    norm_quiet = 0;
+    if (cycles >= TRAFFIC_LIMIT) begin
+      fail($sformatf("%s: %0d of %0d beats in and %0d of %0d out after %0d cycles", case_name, position, stim_count,
+                     received, expect_count, TRAFFIC_LIMIT));
+    end
+
+    repeat (QUIET_SETTLE_CYCLES) @(negedge clk);
+    gates_quiet = 1;
+    repeat (QUIET_CYCLES) @(negedge clk);
+    gates_quiet = 0;
+    history_counting = 0;
+    if (history_reads != int'(meta[META_SEGMENT_BASE + 6]) || history_writes != int'(meta[META_SEGMENT_BASE + 7])) begin
+      fail($sformatf("%s: %0d history memory reads and %0d writes, expected %0d and %0d", case_name, history_reads,
+                     history_writes, meta[META_SEGMENT_BASE + 6], meta[META_SEGMENT_BASE + 7]));
+    end
+    $display("%s: %0d beats in, %0d out, %0d history memory reads and %0d writes, %0d clock gates watched", case_name,
+             position, received, history_reads, history_writes, gates_watched);
+  endtask
+
   // no fabric beat is taken during the memory test
   always @(negedge clk) begin
     if (memory_test_busy && fab_in_ready !== 1'b0) begin
@@ -322,12 +417,17 @@ module opu_fault_tb;
       faults_armed = 1;
       memory_test("faults in partitions 1, 3, 5, 7");
       clear_faults();
+
+      traffic("virus");
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end
 
     trst_n = 0;
     repeat (RESET_CYCLES) @(posedge clk);
+    if (gate_openings > 0) begin
+      fail($sformatf("%0d clock gate openings while their logic is idle", gate_openings));
+    end
     finish_run();
   end
 
@@ -380,3 +480,64 @@ endmodule
 
 bind fakeram_256x64 opu_state_memory_fault u_fault (.clk(clk));
 bind fakeram7_64x256 opu_history_memory_fault u_fault (.clk(clk));
+
+// history memory accesses, counted at the macro model so that netlist runs count them too
+module opu_history_access_count (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  always @(posedge clk) begin
+    if (opu_fault_tb.history_counting && ce_in === 1'b1 && we_in === 1'b1) begin
+      opu_fault_tb.history_writes++;
+    end else if (opu_fault_tb.history_counting && ce_in === 1'b1) begin
+      opu_fault_tb.history_reads++;
+    end
+  end
+
+endmodule
+
+// gated clock edges while the bench holds a gate's logic idle; netlists have no opu_clock_gate instance, so this
+// watches RTL runs alone
+module opu_clock_gate_watch (
+  input logic gated_clk
+);
+
+  string path;
+  bit norm_side;
+  bit reported;
+
+  function automatic bit path_has(string name);
+    for (int i = 0; i + name.len() <= path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // the norm lanes, the norm unit, the history's reduction and the partitions' control-beat registers have
+  // nothing to do from the coefficient until the next tensor's pass 1
+  initial begin
+    path = $sformatf("%m");
+    norm_side = path_has("u_norm_lane") || path_has("u_norm_unit") || path_has("u_history")
+                || path_has("u_control_gate");
+    reported = 0;
+    opu_fault_tb.gates_watched++;
+  end
+
+  always @(posedge gated_clk) begin
+    if (opu_fault_tb.gates_quiet || (norm_side && opu_fault_tb.norm_quiet)) begin
+      opu_fault_tb.gate_openings++;
+      if (!reported) begin
+        $display("clock gate %s opened at %0.3f ns while its logic is idle", path, $realtime);
+      end
+      reported = 1;
+    end
+  end
+
+endmodule
+
+bind fakeram7_64x256 opu_history_access_count u_access_count (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind opu_clock_gate opu_clock_gate_watch u_watch (.gated_clk(gated_clk));

@@ -3,14 +3,16 @@
 module opu_part_tb;
 
   localparam int BEAT_BITS = 160;
-  localparam int MAX_BEATS = 8192;
+  localparam int MAX_BEATS = 12288;
   localparam int META_WORDS = 64;
-  localparam int MAX_SEGMENTS = 4;
+  localparam int MAX_SEGMENTS = 8;
   localparam int PRINTED_MISMATCHES = 4;
   localparam int MAX_ERRORS = 12;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int DRAIN_CYCLES = 96;
   localparam int MARCH_CYCLES = 2562;
+  localparam int ARM_LIMIT = 400;
+  localparam int QUIET_SETTLE_CYCLES = 32;
   localparam logic [2:0] KIND_DATA = 3'd0;
 
   // meta.hex word positions
@@ -20,6 +22,13 @@ module opu_part_tb;
   localparam int META_SEGMENT_BASE = 16;
   localparam int META_SEGMENT_WORDS = 8;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
+
+  // where a core reset falls: with out_ready held low ahead of it, or on the edge of a pending handshake
+  localparam int RESET_PLAIN = 0;
+  localparam int RESET_IN_TRANSFER = 1;
+  localparam int RESET_OUT_TRANSFER = 2;
+  localparam int RESET_OUT_HELD = 3;
+  localparam int RESET_BOTH = 4;
 
   // ports
   logic clk;
@@ -82,6 +91,7 @@ module opu_part_tb;
   logic [31:0] reset_at [MAX_SEGMENTS];
   int reset_delay [MAX_SEGMENTS];
   int reset_length [MAX_SEGMENTS];
+  int reset_when [MAX_SEGMENTS];
   int stall_percent;
 
   // bench state, advanced by tick() at the falling edge of clk
@@ -93,6 +103,7 @@ module opu_part_tb;
   bit reset_driven_2;
   bit source_active;
   int source_position;
+  int source_base;
   int source_end;
   int source_accepted;
   bit offer_pending;
@@ -112,6 +123,13 @@ module opu_part_tb;
   bit progress_watch;
   int steps_in;
   int data_out;
+  int reset_arm;
+  int discarded_beats;
+
+  // written by the modules bound into the clock gates, so set at declaration
+  int gates_watched = 0;
+  int gate_openings = 0;
+  bit gates_quiet = 0;
 
   function automatic logic [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
@@ -161,6 +179,7 @@ module opu_part_tb;
     logic ready_next;
     bit accepted;
     bit delivered;
+    bit reset_edge;
 
     @(negedge clk);
     cycle++;
@@ -203,11 +222,8 @@ module opu_part_tb;
       end
     end
 
-    rst_n = reset_drive;
-    reset_driven_2 = reset_driven_1;
-    reset_driven_1 = reset_drive;
-
-    // in source, held back until the partition has sent the control beats that the beat waits for
+    // in source, held back until the partition has sent the control beats that the beat waits for; it keeps
+    // its beat valid through a core reset
     if (offer_pending) begin
       valid_next = 1;
     end else if (source_active && source_position < source_end
@@ -218,7 +234,6 @@ module opu_part_tb;
       valid_next = 0;
       in_data = {random_word(), random_word(), random_word(), random_word(), random_word()};
     end
-    in_valid = valid_next;
 
     // out sink
     if (hold_ready_low) begin
@@ -234,6 +249,32 @@ module opu_part_tb;
     end else begin
       ready_next = 1;
     end
+
+    // an armed core reset falls on the next edge that makes its handshake
+    if (reset_arm == RESET_IN_TRANSFER && valid_next && ready_sample) begin
+      reset_drive = 0;
+    end
+    if (reset_arm == RESET_OUT_TRANSFER && out_valid_sample) begin
+      ready_next = 1;
+      reset_drive = 0;
+    end
+    if (reset_arm == RESET_OUT_HELD && out_valid_sample) begin
+      ready_next = 0;
+      reset_drive = 0;
+    end
+    if (reset_arm == RESET_BOTH && valid_next && ready_sample && out_valid_sample) begin
+      ready_next = 1;
+      reset_drive = 0;
+    end
+    if (!reset_drive) begin
+      reset_arm = RESET_PLAIN;
+    end
+
+    reset_edge = reset_driven_1 && !reset_drive;
+    rst_n = reset_drive;
+    reset_driven_2 = reset_driven_1;
+    reset_driven_1 = reset_drive;
+    in_valid = valid_next;
     out_ready = ready_next;
 
     accepted = valid_next && ready_sample;
@@ -241,6 +282,20 @@ module opu_part_tb;
     offer_pending = valid_next && !accepted;
     hold_pending = out_valid_sample && !ready_next;
     hold_data = out_data_sample;
+
+    // a beat taken on the first edge that samples rst_n low is discarded with the beats in flight; the next
+    // segment's model starts from reset, so the beat must leave no trace in later traffic
+    if (accepted && reset_edge) begin
+      accepted = 0;
+      discarded_beats++;
+      $display("in beat %0d (kind %0d) taken at the first edge of the core reset, discarded",
+               source_position - source_base, in_data[2:0]);
+      source_position++;
+      source_accepted++;
+    end
+    if (delivered && reset_edge) begin
+      $display("out beat of kind %0d delivered at the first edge of the core reset", out_data_sample[2:0]);
+    end
 
     if (accepted) begin
       last_progress = cycle;
@@ -281,12 +336,18 @@ module opu_part_tb;
                      PROGRESS_LIMIT, source_accepted, data_out, control_position - control_base));
       finish_run();
     end
+    if (gate_openings > 0) begin
+      fail($sformatf("%0d clock gate openings while the partition is idle", gate_openings));
+      gate_openings = 0;
+    end
   endtask
 
   task automatic start_segment(int segment);
     source_position = stim_start[segment];
+    source_base = stim_start[segment];
     source_end = stim_start[segment] + stim_count[segment];
     source_accepted = 0;
+    offer_pending = 0;
     source_active = 1;
     data_position = data_start[segment];
     data_end = data_start[segment] + data_count[segment];
@@ -297,11 +358,14 @@ module opu_part_tb;
     data_out = 0;
   endtask
 
+  // rst_n low for length rising edges, the first of them made by this task unless an armed tick() has
+  // already lowered it; the source offers the next segment's first beat from the cycle in which rst_n rises
   task automatic core_reset(int length, int next_segment);
-    reset_drive = 0;
-    source_active = 0;
-    offer_pending = 0;
-    for (int i = 0; i < length; i++) begin
+    if (reset_drive) begin
+      reset_drive = 0;
+      tick();
+    end
+    for (int i = 1; i < length; i++) begin
       tick();
     end
     hold_ready_low = 0;
@@ -417,6 +481,9 @@ module opu_part_tb;
     progress_watch = 0;
     steps_in = 0;
     data_out = 0;
+    reset_arm = RESET_PLAIN;
+    discarded_beats = 0;
+    source_base = 0;
     watchdog_ns = 0.0;
     for (int i = 0; i < META_WORDS; i++) begin
       meta[i] = '0;
@@ -469,6 +536,7 @@ module opu_part_tb;
       reset_at[s] = meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 3];
       reset_delay[s] = int'(meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 4]);
       reset_length[s] = int'(meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 5]);
+      reset_when[s] = int'(meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 6]);
       stim_total += stim_count[s];
       data_total += data_count[s];
       control_total += control_count[s];
@@ -502,7 +570,7 @@ module opu_part_tb;
     // segments, each after a core reset
     last_progress = cycle;
     progress_watch = 1;
-    core_reset(2, 0);
+    core_reset(reset_drive ? 2 : 3, 0);
     for (int s = 0; s < segment_count; s++) begin
       if (reset_at[s] == NONE) begin
         while (source_position < source_end || data_position < data_end || control_position < control_end) begin
@@ -512,16 +580,28 @@ module opu_part_tb;
         while (source_accepted <= int'(reset_at[s])) begin
           tick();
         end
-        // out_ready held low ahead of the reset, so that beats wait at the port when it comes
-        hold_ready_low = 1;
-        repeat (reset_delay[s]) tick();
         if (s + 1 >= segment_count) begin
           $display("tests/cases/%s/meta.hex: a reset with no segment after it", test_name);
           $display("BENCH FAIL");
           $finish;
         end
-        if (!out_valid) begin
-          fail("no beat waiting at out when the core reset came");
+        if (reset_when[s] == RESET_PLAIN) begin
+          // out_ready held low ahead of the reset, so that beats wait at the port when it comes
+          hold_ready_low = 1;
+          repeat (reset_delay[s]) tick();
+          if (!out_valid) begin
+            fail("no beat waiting at out when the core reset came");
+          end
+        end else begin
+          repeat (reset_delay[s]) tick();
+          reset_arm = reset_when[s];
+          for (int i = 0; i < ARM_LIMIT && reset_arm != RESET_PLAIN; i++) begin
+            tick();
+          end
+          if (reset_arm != RESET_PLAIN) begin
+            fail($sformatf("no handshake of kind %0d for the core reset within %0d cycles", reset_arm, ARM_LIMIT));
+            reset_arm = RESET_PLAIN;
+          end
         end
         $display("core reset at cycle %0d: %0d of %0d beats in, %0d data and %0d control beats out", cycle,
                  source_accepted, stim_count[s], data_position - data_start[s],
@@ -530,17 +610,48 @@ module opu_part_tb;
       end
     end
 
-    // no beat beyond the expected ones
+    // no beat beyond the expected ones, and every clock gate closed once the last beats have left
     stall_percent = 0;
     progress_watch = 0;
-    repeat (DRAIN_CYCLES) tick();
+    repeat (QUIET_SETTLE_CYCLES) tick();
+    gates_quiet = 1;
+    repeat (DRAIN_CYCLES - QUIET_SETTLE_CYCLES) tick();
+    gates_quiet = 0;
     if (data_position != data_end || control_position != control_end) begin
       fail($sformatf("%0d of %0d data and %0d of %0d control beats", data_position - data_start[segment_count - 1],
                      data_count[segment_count - 1], control_position - control_start[segment_count - 1],
                      control_count[segment_count - 1]));
     end
-    $display("run %s: %0d cycles", test_name, cycle);
+    $display("run %s: %0d cycles, %0d beats discarded at a core reset", test_name, cycle, discarded_beats);
+    $display("clock gates watched: %0d", gates_watched);
     finish_run();
   end
 
 endmodule
+
+// gated clock edges once the partition is idle; netlists have no opu_clock_gate instance, so this watches RTL
+// runs alone
+module opu_part_clock_gate_watch (
+  input logic gated_clk
+);
+
+  bit reported;
+
+  initial begin
+    reported = 0;
+    opu_part_tb.gates_watched++;
+  end
+
+  always @(posedge gated_clk) begin
+    if (opu_part_tb.gates_quiet) begin
+      opu_part_tb.gate_openings++;
+      if (!reported) begin
+        $display("clock gate %m opened at %0.3f ns while the partition is idle", $realtime);
+      end
+      reported = 1;
+    end
+  end
+
+endmodule
+
+bind opu_clock_gate opu_part_clock_gate_watch u_watch (.gated_clk(gated_clk));

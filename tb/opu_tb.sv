@@ -7,7 +7,7 @@ module opu_tb;
   localparam int PARTS = 8;
   localparam int MAX_BEATS = 24576;
   localparam int META_WORDS = 64;
-  localparam int MAX_SEGMENTS = 4;
+  localparam int MAX_SEGMENTS = 8;
   localparam int PRINTED_MISMATCHES = 4;
   localparam int MAX_ERRORS = 12;
   localparam int NORM_TO_CLIP_LIMIT = 60;
@@ -16,6 +16,7 @@ module opu_tb;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int DRAIN_CYCLES = 96;
   localparam int READY_RETURN_LIMIT = 64;
+  localparam int ARM_LIMIT = 400;
   localparam real MODE_SETTLE_CYCLES = 24.0;
   localparam real TCK_HALF_NS = 10.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h0F0A1001;
@@ -45,6 +46,14 @@ module opu_tb;
 
   localparam int TAP_TRST_IN_TRAFFIC = 1;
   localparam int TAP_MEMORY_TEST = 2;
+  localparam int TAP_ACROSS_CORE_RESET = 3;
+
+  // where a core reset falls: after a fixed delay, or on the edge of a pending handshake
+  localparam int RESET_PLAIN = 0;
+  localparam int RESET_IN_TRANSFER = 1;
+  localparam int RESET_OUT_TRANSFER = 2;
+  localparam int RESET_OUT_HELD = 3;
+  localparam int RESET_BOTH = 4;
 
   // ports
   logic clk;
@@ -104,6 +113,7 @@ module opu_tb;
   logic [31:0] reset_at [MAX_SEGMENTS];
   int reset_delay [MAX_SEGMENTS];
   int reset_length [MAX_SEGMENTS];
+  int reset_when [MAX_SEGMENTS];
   int gap_percent;
   int stall_percent;
   logic [31:0] stall_at [2];
@@ -136,8 +146,12 @@ module opu_tb;
   longint unsigned last_progress;
   bit resume_pending;
   longint unsigned resume_cycle;
+  bit resume_ready_check;
   bit progress_watch;
   int current_segment;
+  int reset_arm;
+  int discarded_beats;
+  bit segments_done;
 
   // pass and latency figures
   bit pass1_open;
@@ -293,6 +307,7 @@ module opu_tb;
     logic ready_next;
     bit accepted;
     bit delivered;
+    bit reset_edge;
 
     @(negedge clk);
     cycle++;
@@ -313,6 +328,12 @@ module opu_tb;
     if (cycle > 3 && reset_driven_1 && reset_driven_2) begin
       if ($isunknown(ready_sample) || $isunknown(out_valid_sample)) begin
         fail("fab_in_ready or fab_out_valid unknown");
+      end
+    end
+    if (resume_ready_check && reset_driven_1 && reset_driven_2) begin
+      resume_ready_check = 0;
+      if (!memory_test_busy && ready_sample !== 1'b1) begin
+        fail("fab_in_ready low in the first cycle after reset");
       end
     end
     if (hold_pending && reset_driven_1 && reset_driven_2) begin
@@ -337,12 +358,7 @@ module opu_tb;
       fail("fab_in_ready did not return after the memory test");
     end
 
-    // core reset
-    rst_n = reset_drive;
-    reset_driven_2 = reset_driven_1;
-    reset_driven_1 = reset_drive;
-
-    // fab_in source
+    // fab_in source; it keeps its beat valid through a core reset
     if (source_active && source_position < source_end) begin
       if (offer_pending) begin
         valid_next = 1;
@@ -358,8 +374,6 @@ module opu_tb;
       valid_next = 0;
       data_next = (gap_percent > 0) ? random_beat() : '0;
     end
-    fab_in_valid = valid_next;
-    fab_in_data = data_next;
 
     // fab_out sink
     if (force_ready) begin
@@ -372,6 +386,34 @@ module opu_tb;
     end else begin
       ready_next = 1;
     end
+
+    // an armed core reset falls on the next edge that makes its handshake
+    if (reset_arm == RESET_IN_TRANSFER && valid_next && ready_sample) begin
+      reset_drive = 0;
+    end
+    if (reset_arm == RESET_OUT_TRANSFER && out_valid_sample) begin
+      ready_next = 1;
+      reset_drive = 0;
+    end
+    if (reset_arm == RESET_OUT_HELD && out_valid_sample) begin
+      ready_next = 0;
+      reset_drive = 0;
+    end
+    if (reset_arm == RESET_BOTH && valid_next && ready_sample && out_valid_sample) begin
+      ready_next = 1;
+      reset_drive = 0;
+    end
+    if (!reset_drive) begin
+      reset_arm = RESET_PLAIN;
+    end
+
+    // core reset
+    reset_edge = reset_driven_1 && !reset_drive;
+    rst_n = reset_drive;
+    reset_driven_2 = reset_driven_1;
+    reset_driven_1 = reset_drive;
+    fab_in_valid = valid_next;
+    fab_in_data = data_next;
     fab_out_ready = ready_next;
 
     if (latency_open && (!valid_next || !ready_next)) begin
@@ -385,7 +427,15 @@ module opu_tb;
     hold_pending = out_valid_sample && !ready_next;
     hold_data = out_data_sample;
 
-    if (accepted) begin
+    // a beat taken on the first edge that samples rst_n low is discarded with the beats in flight; the next
+    // segment's model starts from reset, so the beat must leave no trace in later traffic
+    if (accepted && reset_edge) begin
+      discarded_beats++;
+      $display("fab_in beat %0d (kind %0d) taken at the first edge of the core reset, discarded",
+               source_position - stim_start[current_segment], data_next[2:0]);
+      source_position++;
+      source_accepted++;
+    end else if (accepted) begin
       last_progress = cycle;
       if (resume_pending) begin
         $display("first beat after reset accepted at the rising edge %0d cycles after rst_n rose", cycle - resume_cycle);
@@ -394,6 +444,7 @@ module opu_tb;
       if (data_next[2:0] == KIND_IDLE || data_next[2:0] == KIND_PASS1 || data_next[2:0] == KIND_PASS2) begin
         steps_in++;
       end
+
       note_accepted(data_next);
       for (int i = 0; i < 2; i++) begin
         if (stall_at[i] != NONE && source_position == int'(stall_at[i])) begin
@@ -410,6 +461,10 @@ module opu_tb;
     if (delivered) begin
       last_progress = cycle;
       beats_out++;
+      if (reset_edge) begin
+        $display("fab_out beat %0d delivered at the first edge of the core reset", sink_position - sink_start);
+      end
+
       if (sink_position >= sink_end) begin
         fail("fab_out beat beyond the expected count");
       end else begin
@@ -438,6 +493,7 @@ module opu_tb;
     source_end = stim_start[segment] + stim_count[segment];
     source_accepted = 0;
     steps_in = 0;
+    offer_pending = 0;
     source_active = 1;
   endtask
 
@@ -448,12 +504,15 @@ module opu_tb;
     beats_out = 0;
   endtask
 
-  // rst_n low for length cycles; the source offers the next segment's first beat from the cycle in
-  // which rst_n rises
+  // rst_n low for length rising edges, the first of them made by this task unless an armed tick() has
+  // already lowered it; the source offers the next segment's first beat from the cycle in which rst_n rises
   task automatic core_reset(int length, int next_segment);
-    reset_drive = 0;
-    source_active = 0;
-    for (int i = 0; i < length; i++) begin
+    if (reset_drive) begin
+      reset_drive = 0;
+      tick();
+    end
+    latency_open = 0;
+    for (int i = 1; i < length; i++) begin
       tick();
       if (i == 1) begin
         start_sink(next_segment);
@@ -462,6 +521,7 @@ module opu_tb;
     start_source(next_segment);
     reset_drive = 1;
     resume_pending = 1;
+    resume_ready_check = 1;
     resume_cycle = cycle;
     last_progress = cycle;
   endtask
@@ -668,6 +728,8 @@ module opu_tb;
   endtask
 
   task automatic tap_in_traffic();
+    logic unused;
+
     #50.0;
     tap_release();
     tap_first_access();
@@ -681,6 +743,18 @@ module opu_tb;
     tap_first_access();
     tap_check_bypass(4'b0101);
     tap_check_idle_registers();
+
+    // trst_n in the middle of a data scan, away from both tck edges
+    tap_ir(IR_IDCODE);
+    tap_cycle(1, 0, unused);
+    tap_cycle(0, 0, unused);
+    tap_cycle(0, 0, unused);
+    repeat (12) tap_cycle(0, 1, unused);
+    #(TCK_HALF_NS * 0.73);
+    trst_n = 0;
+    #(TCK_HALF_NS * 3.0);
+    tap_release();
+    tap_first_access();
     trst_n = 0;
     tap_done = 1;
   endtask
@@ -760,6 +834,31 @@ module opu_tb;
     tap_done = 1;
   endtask
 
+  // bypass scans for the whole run, across every core reset, with no instruction scan between them
+  task automatic tap_across_core_reset();
+    logic [63:0] pattern;
+    logic [63:0] captured;
+    int scans;
+
+    #50.0;
+    tap_release();
+    tap_first_access();
+    tap_ir(IR_BYPASS);
+    scans = 0;
+    while (!segments_done) begin
+      pattern = {32'h0, random_word()};
+      tap_dr(24, pattern, captured);
+      if (captured[23:0] !== {pattern[22:0], 1'b0}) begin
+        fail($sformatf("bypass scan %0d across core resets passed %06h for %06h", scans, captured[23:0],
+                       pattern[23:0]));
+      end
+      scans++;
+    end
+    $display("TAP: %0d bypass scans across the core resets", scans);
+    trst_n = 0;
+    tap_done = 1;
+  endtask
+
   // clocks
   initial begin
     clk = 0;
@@ -834,8 +933,14 @@ module opu_tb;
     last_progress = 0;
     resume_pending = 0;
     resume_cycle = 0;
+    resume_ready_check = 0;
     progress_watch = 0;
     current_segment = 0;
+    reset_arm = RESET_PLAIN;
+    discarded_beats = 0;
+    segments_done = 0;
+
+
     pass1_open = 0;
     pass2_open = 0;
     pass1_first = 0;
@@ -909,6 +1014,7 @@ module opu_tb;
       reset_at[s] = meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 2];
       reset_delay[s] = int'(meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 3]);
       reset_length[s] = int'(meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 4]);
+      reset_when[s] = int'(meta[META_SEGMENT_BASE + META_SEGMENT_WORDS * s + 5]);
       stim_total += stim_count[s];
       expect_total += expect_count[s];
     end
@@ -936,6 +1042,10 @@ module opu_tb;
       fork
         tap_memory_test();
       join_none
+    end else if (tap_mode == TAP_ACROSS_CORE_RESET) begin
+      fork
+        tap_across_core_reset();
+      join_none
     end else begin
       tap_done = 1;
     end
@@ -957,11 +1067,16 @@ module opu_tb;
     // segments, each after a core reset
     last_progress = cycle;
     progress_watch = 1;
-    core_reset(2, 0);
+    core_reset(reset_drive ? 2 : 3, 0);
     for (int s = 0; s < segment_count; s++) begin
       if (reset_at[s] == NONE) begin
         while (source_position < source_end || sink_position < sink_end) begin
           tick();
+        end
+        if (s + 1 < segment_count) begin
+          $display("tests/cases/%s/meta.hex: segment %0d has no reset after it", test_name, s);
+          $display("BENCH FAIL");
+          $finish;
         end
       end else begin
         while (source_accepted <= int'(reset_at[s])) begin
@@ -973,11 +1088,22 @@ module opu_tb;
           $display("BENCH FAIL");
           $finish;
         end
+        if (reset_when[s] != RESET_PLAIN) begin
+          reset_arm = reset_when[s];
+          for (int i = 0; i < ARM_LIMIT && reset_arm != RESET_PLAIN; i++) begin
+            tick();
+          end
+          if (reset_arm != RESET_PLAIN) begin
+            fail($sformatf("no handshake of kind %0d for the core reset within %0d cycles", reset_arm, ARM_LIMIT));
+            reset_arm = RESET_PLAIN;
+          end
+        end
         $display("core reset at cycle %0d: %0d of %0d beats in, %0d of %0d beats out", cycle,
                  source_accepted, stim_count[s], sink_position - sink_start, expect_count[s]);
         core_reset(reset_length[s], s + 1);
       end
     end
+    segments_done = 1;
 
     // no beat beyond the expected ones
     force_ready = 1;
@@ -994,8 +1120,8 @@ module opu_tb;
       fail($sformatf("%0d fab_out beats of %0d", sink_position - sink_start, sink_end - sink_start));
     end
 
-    $display("run %s: %0d cycles, %0d beats in, %0d beats out", test_name, cycle, stim_total,
-             sink_position);
+    $display("run %s: %0d cycles, %0d beats in, %0d beats out, %0d beats discarded at a core reset", test_name,
+             cycle, stim_total, sink_position, discarded_beats);
     if (latency_count > 0) begin
       $display("norm to clip: first %0d cycles, largest %0d cycles over %0d tensors", latency_first,
                latency_max, latency_count);
@@ -1021,3 +1147,4 @@ module opu_tb;
   end
 
 endmodule
+

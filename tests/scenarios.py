@@ -39,6 +39,15 @@ META_WORDS = 64
 TAP_NONE = 0
 TAP_TRST_IN_TRAFFIC = 1
 TAP_MEMORY_TEST = 2
+TAP_ACROSS_CORE_RESET = 3
+
+# where a core reset falls: a fixed number of cycles after its beat, or on the next edge that makes a transfer
+# at the input, a transfer at the output, holds an output beat, or makes both transfers
+RESET_PLAIN = 0
+RESET_IN_TRANSFER = 1
+RESET_OUT_TRANSFER = 2
+RESET_OUT_HELD = 3
+RESET_BOTH = 4
 
 
 # number encodings
@@ -391,9 +400,9 @@ class Run:
         self.meta[META_TAP_TRIGGER] = NONE
         self.segments = []
 
-    def segment(self, stream, reset_at=NONE, reset_delay=0, reset_length=2):
+    def segment(self, stream, reset_at=NONE, reset_delay=0, reset_length=2, reset_when=RESET_PLAIN):
         """A stream that starts after a core reset; reset_at (a beat index) interrupts it by a core reset."""
-        self.segments.append((stream, reset_at, reset_delay, reset_length))
+        self.segments.append((stream, reset_at, reset_delay, reset_length, reset_when))
 
     def stall(self, at, length, second=False):
         self.meta[META_STALL2_AT if second else META_STALL_AT] = at
@@ -517,6 +526,10 @@ def history(rng):
     return run
 
 
+# BF16 NaNs other than the canonical 0x7FC0: signalling, negative, with payload bits
+OTHER_BF16_NANS = (0x7F81, 0xFFFF, 0x7FA5, 0xFFC1, 0x7FC1)
+
+
 def special_state(rng, kind):
     if kind == "nan_weight":
         return state_word(rng.choice((0x7FC00000, 0xFFC12345, 0x7F800001)), bf16(1e-3), bf16(1e-6))
@@ -529,7 +542,7 @@ def special_state(rng, kind):
     if kind == "tiny_weight":
         return state_word(fp32(rng.choice((1e-5, -1e-5, 1e-3, -2.9e-3, 2 ** -10, 0.0175))), 0, bf16(1e-6))
     if kind == "special_moments":
-        moments = [0x7F80, 0xFF80, 0x7FC0, 0xBF80, 0x0000, 0x8000, 0x0001, 0x7F7F]
+        moments = [0x7F80, 0xFF80, 0x7FC0, 0xBF80, 0x0000, 0x8000, 0x0001, 0x7F7F] + list(OTHER_BF16_NANS)
         return state_word(fp32(rng.gauss(0.0, 0.1)), rng.choice(moments), rng.choice(moments))
     return rng.getrandbits(64)
 
@@ -574,6 +587,10 @@ def skip_tensor(rng, number, poison, partition, infinite=True):
     kinds = ("infinite_weight" if infinite else "tiny_weight", "nan_weight", "huge_weight")
     for e in range(0, TILE_ELEMENTS, 13):
         tensor.states[e] = special_state(rng, kinds[e % 3])
+    # a skipped element is written back bit for bit, NaN payloads included
+    for e in range(5, TILE_ELEMENTS, 29):
+        tensor.states[e] = state_word(fp32(rng.gauss(0.0, 0.1)), rng.choice(OTHER_BF16_NANS),
+                                      rng.choice(OTHER_BF16_NANS))
     for one in partition if isinstance(partition, tuple) else (partition,):
         where = PARTS * rng.randrange(T // 2) + one
         if poison == "nan":
@@ -679,7 +696,12 @@ def special_skip(rng):
     run = Run("special_skip", "+seed=3", stall=10)
     stream = Stream(rng)
     stream.tensor(skip_tensor(rng, 14, "infinity", 2))
-    stream.tensor(varied_tensor(rng, 17, thr=1e5))
+    # every slice forms 1 - beta1 on the adder's far path with no change of exponent (beta1 small and negative, or
+    # in [5, 8)), where a result is never flushed to zero
+    varied = varied_tensor(rng, 17, thr=1e5)
+    for p, beta1 in enumerate((-0.1, 5.5, 6.0, -0.05, 5.25, 6.5, -0.15, 7.0)):
+        varied.config[p]["beta1"] = fp32(beta1)
+    stream.tensor(varied)
     stream.tensor(skip_tensor(rng, 15, "scale", 0, infinite=False))
     # one overflowing element in partition 0 alone must skip the whole tensor
     stream.tensor(skip_tensor(rng, 16, "decode_overflow", 0))
@@ -696,9 +718,12 @@ def special_skip(rng):
 
 
 def reset_core(rng):
-    # three streams: the first is cut while the norm unit works, the second in pass 2 of its second
-    # tensor, after tensor 22's history row was written; the third starts over with tensor 22
-    run = Run("reset_core", "+seed=8", stall=20)
+    # six streams, each begun in the first cycle after a core reset, while the TAP scans on. The first is cut
+    # while the norm unit works; the second in pass 2 of its second tensor, after tensor 22's history row was
+    # written, on an edge that takes a fab_in beat and delivers a fab_out beat; the third in pass 1 on an edge
+    # that takes a beat; the fourth in pass 2 with a fab_out beat held; the fifth on its second beat. The last
+    # starts over with tensor 22, whose row the resets left empty.
+    run = Run("reset_core", "+seed=8", stall=20, tap=TAP_ACROSS_CORE_RESET)
     first = Stream(rng)
     tensor = realistic_tensor(rng, 20, thr=0.05)
     first.configure(tensor)
@@ -711,12 +736,32 @@ def reset_core(rng):
     second.tensor(repeated)
     second.tensor(cut)
     second.idle()
-    run.segment(second, reset_at=beat_of_pass(second, cut, PASS2, 200), reset_delay=3)
+    run.segment(second, reset_at=beat_of_pass(second, cut, PASS2, 200), reset_delay=3, reset_length=3,
+                reset_when=RESET_BOTH)
 
     third = Stream(rng)
-    third.tensor(realistic_tensor(rng, 22, thr=0.05, step=11))
+    tensor = realistic_tensor(rng, 24, thr=0.05)
+    third.tensor(tensor)
     third.idle()
-    run.segment(third)
+    run.segment(third, reset_at=beat_of_pass(third, tensor, PASS1, 37), reset_when=RESET_IN_TRANSFER)
+
+    fourth = Stream(rng)
+    tensor = realistic_tensor(rng, 25, thr=0.05)
+    fourth.tensor(tensor)
+    fourth.idle()
+    run.segment(fourth, reset_at=beat_of_pass(fourth, tensor, PASS2, 60), reset_delay=1, reset_length=5,
+                reset_when=RESET_OUT_HELD)
+
+    fifth = Stream(rng)
+    tensor = realistic_tensor(rng, 26, thr=0.05)
+    fifth.tensor(tensor)
+    fifth.idle()
+    run.segment(fifth, reset_at=0, reset_when=RESET_IN_TRANSFER)
+
+    last = Stream(rng)
+    last.tensor(realistic_tensor(rng, 22, thr=0.05, step=11))
+    last.idle()
+    run.segment(last)
     return run
 
 
@@ -770,9 +815,10 @@ class PartitionRun(Run):
         self.meta[PART_META_MEMORY_TEST] = memory_test
         self.uncoefficient = set()
 
-    def segment(self, stream, reset_at=NONE, reset_delay=0, reset_length=2, without=()):
-        """without: tensors whose pass 1 gets no coefficient beat (streams that stop after pass 1)."""
-        self.segments.append((stream, reset_at, reset_delay, reset_length, tuple(without)))
+    def segment(self, stream, reset_at=NONE, reset_delay=0, reset_length=2, reset_when=RESET_PLAIN, without=()):
+        """without: tensors whose pass 1 gets no coefficient beat (streams that stop after pass 1). A plain
+        reset here holds out_ready low from reset_at until the reset."""
+        self.segments.append((stream, reset_at, reset_delay, reset_length, reset_when, tuple(without)))
 
 
 def partition_segment(stream, without):
@@ -814,11 +860,11 @@ def build_partition(run, directory):
     stim, gate, data, control, hold = [], [], [], [], []
     meta = list(run.meta)
     meta[PART_META_SEGMENTS] = len(run.segments)
-    for index, (stream, reset_at, reset_delay, reset_length, without) in enumerate(run.segments):
+    for index, (stream, reset_at, reset_delay, reset_length, reset_when, without) in enumerate(run.segments):
         segment = partition_segment(stream, without)
         base = PART_META_SEGMENT_BASE + PART_META_SEGMENT_WORDS * index
-        meta[base:base + 6] = [len(segment[0]), len(segment[2]), len(segment[3]), reset_at, reset_delay,
-                               reset_length]
+        meta[base:base + 7] = [len(segment[0]), len(segment[2]), len(segment[3]), reset_at, reset_delay,
+                               reset_length, reset_when]
         stim += segment[0]
         gate += segment[1]
         data += segment[2]
@@ -835,9 +881,11 @@ def build_partition(run, directory):
 
 
 def part_stream(rng):
-    # the memory test first, then a stream cut by a core reset in pass 2 while out_ready is held low, and a
-    # second stream that ends with two passes 1 back to back and no pass 2. Partition 0's pass-1 gradients of
-    # tensor 50 are all zeros, so its partial beat carries a zero sum and a zero amax.
+    # the memory test first, then a stream cut by a core reset in pass 2 while out_ready is held low, four cut in
+    # pass 1 (on an edge that takes an in beat and delivers an out beat, on their second beat, on an edge that
+    # delivers an out beat, and with an out beat held for the reset alone), and a last stream that ends with two
+    # passes 1 back to back and no pass 2. Partition 0's pass-1 gradients of tensor 50 are all zeros, so its
+    # partial beat carries a zero sum and a zero amax.
     run = PartitionRun("part_stream", stall=30, memory_test=1)
     first = Stream(rng, junk=True)
     zero = realistic_tensor(rng, 50, thr=0.05)
@@ -848,6 +896,15 @@ def part_stream(rng):
     first.tensor(cut)
     first.idle()
     run.segment(first, reset_at=beat_of_pass(first, cut, PASS2, 300), reset_delay=6)
+
+    for number, at, length, when in ((55, 100, 2, RESET_BOTH), (56, 0, 3, RESET_IN_TRANSFER),
+                                     (57, 200, 4, RESET_OUT_TRANSFER), (58, 150, 2, RESET_OUT_HELD)):
+        short = Stream(rng, junk=True)
+        tensor = realistic_tensor(rng, number, thr=0.05)
+        short.configure(tensor)
+        short.stream_pass(tensor, PASS1)
+        reset_at = at if at == 0 else beat_of_pass(short, tensor, PASS1, at)
+        run.segment(short, reset_at=reset_at, reset_length=length, reset_when=when, without=[tensor])
 
     second = Stream(rng, junk=True)
     second.tensor(realistic_tensor(rng, 52, thr=0.05, weight_sigma=4.0))
@@ -871,8 +928,11 @@ PART_RUNS = [part_stream]
 # output
 
 def reference(beats):
+    """The model's data beats, and its history memory reads and writes: one read per scale request and per
+    update, one write per update."""
     from model.opu import run as model_run
-    return model_run(beats).data
+    result = model_run(beats)
+    return result.data, len(result.tensors) + len(result.weight_amax), len(result.weight_amax)
 
 
 def write_hex(path, values, digits):
@@ -888,12 +948,13 @@ def build(run, directory):
     expect = []
     meta = list(run.meta)
     meta[META_SEGMENTS] = len(run.segments)
-    for index, (stream, reset_at, reset_delay, reset_length) in enumerate(run.segments):
+    for index, (stream, reset_at, reset_delay, reset_length, reset_when) in enumerate(run.segments):
         beats = stream.beats()
-        data = reference(beats)
+        data, reads, writes = reference(beats)
         assert len(data) == stream.steps
         base = META_SEGMENT_BASE + META_SEGMENT_WORDS * index
-        meta[base:base + 5] = [len(beats), len(data), reset_at, reset_delay, reset_length]
+        meta[base:base + 8] = [len(beats), len(data), reset_at, reset_delay, reset_length, reset_when, reads,
+                               writes]
         if index > 0:
             assert run.meta[META_STALL_AT] == NONE and run.meta[META_TAP_TRIGGER] == NONE
         stim += beats
