@@ -33,4 +33,18 @@ test-early: opu_part-global_place opu_cluster-synth
 	$(SIGNOFF) run signoff/opu_part.toml --early $(BUILD_DIR)/opu_part/6_global_place.odb --out $(CI_OUT)/opu_part.early
 	$(SIGNOFF) run signoff/opu_cluster.toml --early $(BUILD_DIR)/opu_cluster/1_synth.v --out $(CI_OUT)/opu_cluster.early
 
-test-floorplan: floorplan-check-cases
+test-floorplan: floorplan-check-cases floorplan-check-slice-cases
+
+# the top's stream stage: one copy of each slice's control flops beside its partition passes, and the same
+# four-partition case fails once synthesis has merged the copies into slice 0's
+FLOORPLAN_CASES := tests/cases/floorplan
+SLICE_CASE_ARGUMENTS := --settings $(FLOORPLAN_CASES)/top_settings.tcl --limits signoff/opu_cluster.limits.toml \
+  $(CHECK_LEFS) --lef $(FLOORPLAN_CASES)/small_block.lef
+
+.PHONY: floorplan-check-slice-cases
+floorplan-check-slice-cases:
+	@mkdir -p $(BUILD_DIR)/floorplan_cases
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/slices.def $(SLICE_CASE_ARGUMENTS)
+	status=0; $(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASES)/slices_merged.def $(SLICE_CASE_ARGUMENTS) \
+	  > $(BUILD_DIR)/floorplan_cases/slices_merged.txt || status=$$?; cat $(BUILD_DIR)/floorplan_cases/slices_merged.txt; \
+	  echo "merged copies: exit $$status, expected 1"; test $$status -eq 1 && grep -q "^FAIL slice copies" $(BUILD_DIR)/floorplan_cases/slices_merged.txt

@@ -229,6 +229,11 @@ def glob_escape(name):
     return name.replace("[", "[[]")
 
 
+def name_glob(pattern):
+    """A settings pattern, whose brackets are those of the names, as a glob."""
+    return re.sub(r"[\[\]]", lambda match: f"[{match.group(0)}]", pattern)
+
+
 def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
@@ -312,6 +317,7 @@ def main():
                 halo = float(settings["macro_halo_y"])
                 keepouts.append((name, (box[0] - (channel if facing == "left" else halo), box[1] - halo,
                                         box[2] + (channel if facing == "right" else halo), box[3] + halo)))
+    partition_boxes = {}
     if "partition_rows" in settings:
         rows = tcl_words(settings["partition_rows"])
         halo = float(settings["partition_halo"])
@@ -329,6 +335,7 @@ def main():
                 checker.check(f"partition {name}", placed_orientation == ORIENTATIONS[orientation] and facing == wanted and abs(edge) <= FLUSH_TOLERANCE + 0.1,
                               f"{placed_orientation} at ({box[0]:.3f}, {box[1]:.3f}), {edge:.3f} um from the {row} core edge, pins on its {facing} edge (want {wanted}, facing the spine)")
                 boxes.append(box)
+                partition_boxes[name] = (box, wanted)
                 keepouts.append((name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
             boxes.sort()
             channels = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
@@ -357,6 +364,37 @@ def main():
             if overlaps(box, keepout):
                 intruders.append(f"{name} in {owner}")
     checker.check("keep-outs", bool(keepouts) and not intruders, f"{len(keepouts)} keep-outs, {len(intruders)} cells inside" + (f": {intruders[:3]}" if intruders else ""))
+
+    # stream stage: one copy of each per-slice control flop, placed on the spine side of its own partition
+    if "slice_control_copies" in settings:
+        distance = float(settings["slice_distance"])
+        templates = tcl_words(settings["slice_control_copies"])
+        faults = []
+        for name, (box, facing) in sorted(partition_boxes.items()):
+            index = re.search(r"(\d+)$", name).group(1)
+            if facing == "bottom":
+                beside = (box[0] - distance, box[1] - distance, box[2] + distance, box[1])
+            else:
+                beside = (box[0] - distance, box[3], box[2] + distance, box[3] + distance)
+            for template in templates:
+                pattern = name_glob(template.replace("%d", index))
+                copies = [(component, entry) for component, entry in design["components"].items() if fnmatch.fnmatchcase(component, pattern)]
+                if len(copies) != 1:
+                    faults.append(f"{len(copies)} of {template.replace('%d', index)}")
+                    continue
+                component, (master, x, y, orientation) = copies[0]
+                if x is None or not overlaps(oriented_box(macros[master], x, y, orientation), beside):
+                    faults.append(f"{component} not within {distance:.0f} um of {name}'s pin edge")
+        # copies whose input comes from the west port stay at the source, one for each slice
+        for template in tcl_words(settings.get("slice_source_copies", "")):
+            for name in sorted(partition_boxes):
+                index = re.search(r"(\d+)$", name).group(1)
+                pattern = name_glob(template.replace("%d", index))
+                count = sum(1 for component in design["components"] if fnmatch.fnmatchcase(component, pattern))
+                if count != 1:
+                    faults.append(f"{count} of {template.replace('%d', index)}")
+        checker.check("slice copies", bool(partition_boxes) and bool(templates) and not faults,
+                      f"{len(templates)} control flops for each of {len(partition_boxes)} slices" + (f", {len(faults)} faults: {faults[:4]}" if faults else ", one copy each beside its partition"))
 
     # pins: every port on the edge its group is given
     wanted_edges = {}

@@ -58,6 +58,23 @@ proc run_clock_skew {} {
     puts [format "clock_skew: %d memory clock pins from %.1f to %.1f ps, not counted" [llength $memories] \
       [expr {[lindex $memory_earliest 0] * 1e12}] [expr {[lindex $memory_latest 0] * 1e12}]]
   }
+  # each part's own window
+  if {[llength $instances]} {
+    set groups [dict create top {}]
+    foreach pin $flops {
+      set name [get_full_name $pin]
+      set group top
+      foreach instance $instances {
+        if {[string first $instance/ $name] == 0} { set group $instance }
+      }
+      dict lappend groups $group $pin
+    }
+    dict for {group pins} $groups {
+      lassign [spread $pins] group_earliest group_latest
+      puts [format "clock_skew: %s, %d flip-flops from %.1f to %.1f ps" [expr {$group eq "top" ? "the top's own" : $group}] \
+        [llength $pins] [expr {[lindex $group_earliest 0] * 1e12}] [expr {[lindex $group_latest 0] * 1e12}]]
+    }
+  }
   set met [expr {$skew_ps <= $limit_ps}]
   puts [format "clock_skew: %s%s, corner %s: %d flip-flops, skew %.1f ps (limit %s ps) %s" $top \
     [expr {$part ne "" ? " with [llength $instances] $part, flat" : ""}] $corner [llength $flops] $skew_ps $limit_ps \

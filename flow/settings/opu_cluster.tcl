@@ -11,7 +11,8 @@ set port_strip_width 20.0
 set partition_channel_limit 12.0
 # the spine was planned at 56 um; with the partitions blocked below M6 outside their free bands, the cut
 # through the history memory (46.8 um tall, centred in the spine) overflowed by 13,008 on the first global
-# route (7,827 on M6, 1,832 on M4), since every cut carries both fabric streams, so it is 20 um taller
+# route (7,827 on M6, 1,832 on M4), since every cut carries both fabric streams; at 76 um it overflowed by 29
+# at the lower end of the memory's pin edge, and at 86 um not at all
 set spine_height 86.0
 set core_margin 1.08
 set bottom_routing_layer M2
@@ -69,12 +70,28 @@ set bump_offset 25.0
 # placement
 set place_density 0.62
 set repair_setup 1
+# the stream stage of each slice is placed on the spine side of its partition, under the partition's input
+# pins, before legalization; %d is the partition's index. The landed copies take the west port's valid, so
+# they stay at the source and each drives its own slice
+set slice_registers {u_fabric_in.g_slice[%d].u_slice.* u_fabric_in.g_slice[%d].insert_copy*}
+set slice_control_copies {u_fabric_in.g_slice[%d].insert_copy*}
+set slice_source_copies {u_fabric_in.g_slice[%d].landed_copy*}
+set slice_distance 12.0
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 50
+# clusters of 20 sinks within 50 um left 24 leaf pins over the clock slew limit (top-8)
+set clock_cluster_size 16
+set clock_cluster_diameter 30
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_delay_cell BUFx4_ASAP7_75t_L
+set trunk_spacing 100.0
+set partition_input_registers {u_ingress.input_data* u_ingress.skid_data* u_ingress.input_valid*}
+# the tap's slew at the partition's clock pin, in ps
+set partition_clock_slew {SS 25 FF 15}
+set input_port_registers {u_fabric_in.input_data*}
+set output_port_gates {u_fabric_out.g_buffer[*].u_bank_clock_gate*}
 set setup_margin 10
 set hold_margin 15
 

@@ -4,6 +4,12 @@
 
 set partition_pin_strip 1.0
 
+# the global router's cell (GCELLGRID step 0.57 um from the origin at this level); top-8's router gave a
+# guide in the cell that straddled u_part7's west edge, whose via stack then shorted 0.5 um inside the
+# partition, so the blockages of M1 to M5 on the edges without pins reach out to the cell boundary, within the
+# halo (M6 stays open there for the bands' wires across the channels)
+set global_route_cell 0.57
+
 # the partition's free M6 bands, {low high} in um from its lower edge, as the partition's floorplan draws them
 proc partition_free_bands {master} {
   set settings [interp create -safe]
@@ -46,12 +52,14 @@ proc redraw_clock_port {} {
 }
 
 proc hook_start {} {
-  global partitions partition_pin_strip
+  global partitions partition_pin_strip global_route_cell partition_halo
   redraw_clock_port
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
   set strip [expr {round($partition_pin_strip * $dbu)}]
+  set cell [expr {round($global_route_cell * $dbu)}]
+  if {$global_route_cell >= $partition_halo} { error "global route cell $global_route_cell um not inside the halo" }
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -66,8 +74,12 @@ proc hook_start {} {
     set pins_south [expr {[$pin_box yMin] - $y0 < $y1 - [$pin_box yMax]}]
     set low [expr {$pins_south ? $y0 + $strip : $y0}]
     set high [expr {$pins_south ? $y1 : $y1 - $strip}]
+    set outer_x0 [expr {($x0 / $cell) * $cell}]
+    set outer_x1 [expr {(($x1 + $cell - 1) / $cell) * $cell}]
+    set outer_low [expr {$pins_south ? $low : ($low / $cell) * $cell}]
+    set outer_high [expr {$pins_south ? (($high + $cell - 1) / $cell) * $cell : $high}]
     foreach layer {M1 M2 M3 M4 M5} {
-      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $low $x1 $high
+      odb::dbObstruction_create $block [$tech findLayer $layer] $outer_x0 $outer_low $outer_x1 $outer_high
       incr count
     }
     # M6 between the bands, counted from the partition's lower edge in its own drawing
