@@ -123,3 +123,60 @@ the bench runs are named by their ``+test`` argument, and their results are in t
      - The column pitch is a whole multiple of the top's M7 supply period, so every placement sees the same
        crossings.
      - Not built yet: the column pitch check and the partition's IR analysis fed at the crossings.
+
+Review of the changes after the first routed top
+================================================
+
+The first routed top (top-8) missed setup on both fabric edges, so the plan gained a stream stage for each
+partition slice, fabric outputs straight from flip-flops, an ungated input register, lockup latches in the RTL
+and the sizes as built. The change was reviewed in the same way, by one reviewer with the requirements and the
+whole plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - high
+     - ``rst_n`` falls just after edge N in mid-traffic. ``fab_in_ready``, set at N straight from its flop, stays
+       high until N + 1, so the source counts a transfer at N + 1 while that edge clears the input register and
+       the credits, and the beat is lost without a rule. The partitions' ``in_ready`` and ``out_valid`` and the
+       top's ``out_ready`` have the same window.
+     - Registered ready and valid outputs take the port's ``rst_n`` one stage ahead of the registered copy that
+       resets their logic, and rise no earlier than that logic runs; a beat taken on the first edge that sees
+       reset is discarded with every beat in flight (specification, Reset).
+     - Bench runs ``reset_core`` and ``reset_tap`` at the top and ``part_stream`` at the partition, with resets
+       cut on a chosen handshake; each check was seen to fail on a copy of the RTL without the early term.
+   * - F2
+     - medium
+     - Output register flops without a clock gate need 1,281 hold multiplexers selected by ``fab_out_ready``,
+       which arrives 555 ps into the cycle and must spread along the 346 um east strip.
+     - Only the input register is ungated. The output register is eight clock-gated banks, and
+       ``fab_out_ready`` reaches only their enables, the egress pops, the credit release and the valid flop.
+     - The top's sign-off timing in every mode and flat timing, with the worst ``fab_out_ready`` path recorded
+       (runs/top.rst).
+   * - F3
+     - medium
+     - The per-slice copies of a select have identical next-state logic, synthesis merges identical flip-flops,
+       and the one net that missed by 188 ps comes back.
+     - The copies carry a keep attribute, which the flow's synthesis turns into kept registers.
+     - Synthesis keeps eight copies of each (top-9). The floorplan check in CI finds one copy beside each slice,
+       passes the placed case and fails the same case with the copies merged.
+   * - F4
+     - medium
+     - A stream stage beside its partition feeds the partition's input register over a few micrometres, and at
+       FF fails hold across the cluster's skew window unless 1,300 to 2,600 paths get delay cells.
+     - Each stream stage is clocked from its partition's trunk tap through a branch matched to the partition's
+       insertion delay.
+     - Flat timing at FF across the boundary, with the top's hold cells counted in the run record.
+   * - F5
+     - low
+     - The corrected top size of 33,000 cells leaves out the new stage.
+     - The planned top size is about 38,000 to 42,000 cells (specification, Sizing), inside the ceiling that the
+       size check judges.
+     - Top-9's synthesis, 42,143 cells (runs/top.rst).

@@ -54,8 +54,8 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
 | coverage | 90% lines and branches | partition 100% / 100%; top 100% / 99.5% (1,382 of 1,382 lines, 580 of 583 branches, top-8's record) | route-3, ec5c585; function.rst, 8cdd54c; top-8 routed and recorded, 70fc66e |
 | mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 23 / 14 with the memory-fault bench (top-8's record: 76.7%, control 70.0%), **open** | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43; top-8 routed and recorded, 70fc66e |
-| cells per partition | about 28,000 | 70,884 at synthesis (66,760 without buffers and ties, sign-off), **open** | route-3, ec5c585 |
-| cells, top | about 16,000 | 32,819 in top-8's synthesized netlist (sign-off record; 32,828 counted at top-4's synthesis, 32,917 before the divider change), **open** | top-8 routed and recorded, 70fc66e; top-4, b03ac33 |
+| cells per partition | estimated 28,000; planned about 71,000 at one lane (specification, Sizing) | 70,884 at synthesis (66,760 without buffers and ties, sign-off); the size check passes | route-3, ec5c585 |
+| cells, top | estimated 16,000; planned about 33,000, and 38,000 to 42,000 with the stream stage (specification, Sizing) | 42,143 at synthesis with the stream stage (top-9); 32,819 in top-8's record, where the size check passes | top-9; top-8 routed and recorded, 70fc66e |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
 Open beyond the table: the top's ECO stage, which top-8 skipped; flat timing across both levels on top-8's final (setup -311.1 ps at SS in func, capture and bist (read_pointer into u_part2/u_ingress.input_data[16]), hold -36.6 ps at FF (fab_in_data[576]) and -7.5 ps in shift at FF); the clock slew of 154.6 ps at TT; the partitions' 64 scan inputs behind the lockup latches (equiv, rtl); and the cell counts of both levels.
@@ -72,6 +72,13 @@ since synthesis removed the register that held the hidden bit and rtl flagged th
 it (runs/function.rst). The other, the scan lockup latches at the partition boundaries, which the RTL lacks, is
 not made and stays in signoff/pending. Coverage of the RTL by the bench runs in CI. A later RTL change needs a
 reason from a report, a review or a failing test, recorded in runs/.
+
+top-8's sign-off record gave the reason for the second change (5af8360; runs/top.rst, "The stream stage and
+the fabric ports"): setup missed by 188.1 ps from the west skid buffer's single read pointer into the far
+partitions, by 117.5 ps on outputs behind the egress multiplexer, and hold by 44.9 ps at FF on input registers
+behind the slice clock gates, and equiv and rtl failed on the lockup latches. The top now has an ungated input
+register, a stream stage beside each partition slice, an output register straight to the ports, and the
+lockup latches in the RTL. The partition's RTL is unchanged.
 
 ## Layout of the repository
 
