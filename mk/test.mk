@@ -17,10 +17,18 @@ test-flow-scripts:
 cases:
 	$(PYTHON) tests/scenarios.py
 
-test-cases: cases
+# the committed cases must equal what the generator writes now into a scratch folder (checks/ and floorplan/
+# hold hand-written inputs of other checks)
+CASES_SCRATCH := $(CI_OUT)/cases
+
+test-cases:
+	rm -rf $(CASES_SCRATCH)
+	$(PYTHON) tests/scenarios.py --out $(CASES_SCRATCH) > /dev/null
+	diff -r --exclude=checks --exclude=floorplan $(CASES_SCRATCH) tests/cases > $(CI_OUT)/cases.diff || \
+	  { head -c 2000 $(CI_OUT)/cases.diff; echo; echo "tests/cases is not what tests/scenarios.py writes (make cases writes it again)"; exit 1; }
 
 # lock, design and bench of both levels, with mutants and coverage
-test-function: cases
+test-function:
 	$(SIGNOFF) run signoff/opu_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/opu_part
 	$(SIGNOFF) run signoff/opu_cluster.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/opu_cluster
 

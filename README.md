@@ -42,7 +42,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 |---|---|---|---|
 | setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top-8 -188.1 ps at SS, 272 endpoints, output -117.5 ps (sign-off record, detailed route with the ECO stage skipped); before it: top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route; top-6's scratch final -1,930.8 ps (trial); earlier runs in runs/top.rst, **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final and trial sign-off, f0cd9f9 |
 | hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top-8 -44.9 ps at FF, 132 endpoints, -23.8 ps at SS (sign-off record); before it: top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); top-6's scratch final -771.7 ps (trial), **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final, f0cd9f9 |
-| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top-8 4.08% VDD, 4.33% VSS (sign-off record, the partitions joined at the middles of their pin straps, map runs/opu_cluster_ir_routed_top8.png); at the partition pins, joined at the top's V6 vias (own check ir_pins): 0.74% VDD, 0.88% VSS, 0.70% and 0.74% at the top's cells (map runs/opu_cluster_ir_pins_top8.png); early: 2.66% VDD on top-5's placement at a vectorless 268.7 mW a partition (same pin model), **open** (tool row) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863); ir_pins on top-8, 70fc66e (script c44a2dd); ir-early on top-5, c0a809c |
+| static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top-8 4.08% VDD, 4.33% VSS (sign-off record, the partitions joined at the middles of their pin straps, map runs/opu_cluster_ir_routed_top8.png); at the partition pins, joined at the top's V6 vias (own check ir_pins): 0.74% VDD, 0.88% VSS, 0.70% and 0.74% at the top's cells (map runs/opu_cluster_ir_pins_top8.png); bump to cell at 1.25 times the virus power, partition plus top at the pins: 1.53% VDD, 1.69% VSS against 3%, the partition's own 0.60% and 0.59% against 2% (specification, Power grid); early: 2.66% VDD on top-5's placement at a vectorless 268.7 mW a partition (same pin model), **open** (tool row) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863); ir_pins on top-8, 70fc66e (script c44a2dd); ir-early on top-5, c0a809c |
 | skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 168.2 ps SS, 85.3 ps FF on top-8's final (flat, 75,498 flops; top-6's scratch final: 844.6 ps), **open** | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
 | power at the virus load | | partition 56.4 mW, top 478.6 mW with the eight partitions (sign-off) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
 | SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.74% on top-8's final | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
@@ -87,11 +87,28 @@ lockup latches in the RTL. The partition's RTL is unchanged.
 | doc/ | specification, interface, integration notes, design review |
 | rtl/, models/ | the RTL, one module per file, and behavioural models of the memories |
 | model/ | the bit-exact Python reference model |
-| tb/, tests/ | the top-level testbench, the scenario generator (writes tests/cases/), unit benches, model tests, tests of flow scripts, check inputs |
+| tb/, tests/ | the top-level testbench, the scenario generator, unit benches, model tests, tests of flow scripts, check inputs; tests/cases/ holds the bench cases that tests/scenarios.py writes, committed (`make cases` writes them again, and `make test` fails when they differ) |
 | flow/, constraints/ | Yosys and OpenROAD scripts, one per stage, and the SDC of both levels |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
 | scripts/, mk/ | the project's own checks and make fragments |
 | runs/ | the table of runs and their records |
+
+## Hand-off views
+
+`make handoff` builds both levels from a clean checkout and collects the views in build/handoff/opu_part/ and
+build/handoff/opu_cluster/ (`HANDOFF_DIR=` moves the folder). None is committed.
+
+| view | opu_part | opu_cluster |
+|---|---|---|
+| GDS | opu_part.gds | opu_cluster.gds (partition merged) |
+| abstract LEF | opu_part.lef | |
+| timing model, SS/TT/FF | opu_part_slow.lib, _typical.lib, _fast.lib | |
+| gate netlist | opu_part.v | opu_cluster.v (opu_part a black box) |
+| SPEF, SS/TT/FF | opu_part_slow.spef, _typical.spef, _fast.spef | opu_cluster_slow.spef, _typical.spef, _fast.spef |
+| SDC by mode | opu_part_func.sdc, _shift, _capture, _bist | opu_cluster_func.sdc, _shift, _capture, _bist |
+
+The SDC files are each level's constraints as sign-off reads them in that mode, written out on the final
+layout. The other views are copies of the flow's outputs.
 
 ## Tools
 
@@ -114,6 +131,7 @@ stands in for the top's drop to the partition pins, and the item stays open in s
     make ir-early      # bump-fed IR analysis of the placed top with the partition's estimated power
     make power-sources # the IR feed points of both sign-off configurations, from the top's grid
     make signoff       # both levels to GDS, the sign-off command on each (recorded), the own checks on the final databases
+    make handoff       # both levels to GDS and every hand-off view in build/handoff/LEVEL/ (also part of make)
     make -f mk/checks.mk checks checks-cases   # own checks and their bad inputs
 
 Open items are in signoff/pending.
