@@ -489,6 +489,7 @@ Latency
      - 4
      - cycles
    * - step beat transfer at ``fab_in`` to ``fab_out_valid`` of its fabric beat, ``fab_out_ready`` high
+       (one more behind a weight amax or configuration beat, specification, Forwarding and flow control)
      - 
      - 8
      - cycles

@@ -536,6 +536,16 @@ written through one clock-gated bank per slice and keeps its beat while ``fab_ou
 ``fab_out_data`` and ``fab_out_valid`` come straight from its flip-flops. ``fab_out_ready`` reaches only the
 bank enables, the egress buffer pops, the release register and ``fab_out_valid``.
 
+With ``fab_out_ready`` high, the fabric beat of the step beat taken at ``fab_in`` on edge N is offered on
+``fab_out`` from edge N + 8, or from the edge after the previous fabric beat was offered if that is later. It
+carries that step's data beat (the write-back and drained word of its step), so it waits for no later step
+beat. Two beats inside the cluster can each make one fabric beat, and those queued behind it, one cycle later.
+A weight amax beat takes every partition's output register for one cycle, L steps after its tensor's last
+pass-2 step, and delays the data beat of one of the three steps before that one. A configuration or reserved beat that
+reaches the partitions in the cycle after a step beat waits one cycle in their input registers and delays the
+data beat of the next step beat. A delay carries over to the following fabric beats until ``fab_in`` takes no
+beat for a cycle.
+
 Coefficient and latency
 -----------------------
 

@@ -17,6 +17,9 @@ module opu_tb;
   localparam int DRAIN_CYCLES = 96;
   localparam int READY_RETURN_LIMIT = 64;
   localparam int ARM_LIMIT = 400;
+  localparam int L = 41;
+  localparam int FABRIC_LATENCY = 8;
+  localparam int AMAX_SLIP_STEPS = 3;
   localparam real MODE_SETTLE_CYCLES = 24.0;
   localparam real TCK_HALF_NS = 10.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h0F0A1001;
@@ -172,6 +175,18 @@ module opu_tb;
   int latency_max;
   int latency_count;
 
+  // fab_in to fab_out timing, checked in runs that keep fab_out_ready high
+  bit fabric_timing;
+  longint unsigned step_edges [$];
+  int slip_steps [$];
+  int amax_steps [$];
+  int fabric_offers;
+  longint unsigned previous_offer_edge;
+  bit step_taken_last;
+  bit after_non_step;
+  int fabric_on_time;
+  int fabric_slipped;
+
   // shared with the TAP process
   bit tap_done;
   bit tap_trigger_hit;
@@ -296,6 +311,53 @@ module opu_tb;
     end
   endtask
 
+  // fab_out offer time: the step beat's transfer edge plus FABRIC_LATENCY, or the edge after the previous
+  // offer; a weight amax beat or a non-step beat behind a step beat can push one offer a cycle later
+  task automatic check_offer(longint unsigned offer_edge);
+    longint unsigned step_edge;
+    longint unsigned earliest;
+    bit allowed;
+
+    step_edge = step_edges.pop_front();
+    earliest = step_edge + FABRIC_LATENCY;
+    if (fabric_offers > 0 && previous_offer_edge + 1 > earliest) begin
+      earliest = previous_offer_edge + 1;
+    end
+    while (slip_steps.size() > 0 && slip_steps[0] < fabric_offers) begin
+      void'(slip_steps.pop_front());
+    end
+    while (amax_steps.size() > 0 && amax_steps[0] <= fabric_offers) begin
+      void'(amax_steps.pop_front());
+    end
+
+    if (offer_edge < earliest) begin
+      fail($sformatf("fab_out beat %0d offered %0d cycles after its step beat, earlier than the pipeline allows",
+                     fabric_offers, offer_edge - step_edge));
+    end else if (fabric_timing && offer_edge == earliest) begin
+      fabric_on_time++;
+    end else if (fabric_timing && offer_edge == earliest + 1) begin
+      allowed = 0;
+      if (slip_steps.size() > 0 && slip_steps[0] == fabric_offers) begin
+        void'(slip_steps.pop_front());
+        allowed = 1;
+      end else if (amax_steps.size() > 0 && fabric_offers + AMAX_SLIP_STEPS >= amax_steps[0]) begin
+        void'(amax_steps.pop_front());
+        allowed = 1;
+      end
+      if (allowed) begin
+        fabric_slipped++;
+      end else begin
+        fail($sformatf("fab_out beat %0d offered %0d cycles after its step beat, one cycle late with no cause",
+                       fabric_offers, offer_edge - step_edge));
+      end
+    end else if (fabric_timing) begin
+      fail($sformatf("fab_out beat %0d offered %0d cycles after its step beat, %0d cycles late", fabric_offers,
+                     offer_edge - step_edge, offer_edge - earliest));
+    end
+    previous_offer_edge = offer_edge;
+    fabric_offers++;
+  endtask
+
   // one clock cycle: sample at the falling edge, check, drive the next inputs, resolve the handshakes
   // that the next rising edge makes
   task automatic tick();
@@ -342,6 +404,9 @@ module opu_tb;
       end else if (out_data_sample != hold_data) begin
         fail("fab_out_data changed before fab_out_ready");
       end
+    end
+    if (out_valid_sample && !hold_pending && reset_driven_1 && reset_driven_2 && step_edges.size() > 0) begin
+      check_offer(cycle - 1);
     end
     if (out_valid_sample && reset_driven_1 && reset_driven_2 && cycle > 3 && beats_out >= steps_in) begin
       fail($sformatf("fab_out beat offered with %0d step beats accepted and %0d data beats sent",
@@ -442,7 +507,19 @@ module opu_tb;
       end
       resume_pending = 0;
       if (data_next[2:0] == KIND_IDLE || data_next[2:0] == KIND_PASS1 || data_next[2:0] == KIND_PASS2) begin
+        step_edges.push_back(cycle);
+        if (after_non_step) begin
+          slip_steps.push_back(steps_in);
+        end
+        if (data_next[2:0] == KIND_PASS2 && data_next[3]) begin
+          amax_steps.push_back(steps_in + L);
+        end
+        after_non_step = 0;
+        step_taken_last = 1;
         steps_in++;
+      end else begin
+        after_non_step = after_non_step || step_taken_last;
+        step_taken_last = 0;
       end
 
       note_accepted(data_next);
@@ -502,6 +579,12 @@ module opu_tb;
     sink_position = expect_start[segment];
     sink_end = expect_start[segment] + expect_count[segment];
     beats_out = 0;
+    step_edges.delete();
+    slip_steps.delete();
+    amax_steps.delete();
+    fabric_offers = 0;
+    step_taken_last = 0;
+    after_non_step = 0;
   endtask
 
   // rst_n low for length rising edges, the first of them made by this task unless an armed tick() has
@@ -958,6 +1041,13 @@ module opu_tb;
     latency_first = 0;
     latency_max = 0;
     latency_count = 0;
+    fabric_timing = 0;
+    fabric_offers = 0;
+    previous_offer_edge = 0;
+    step_taken_last = 0;
+    after_non_step = 0;
+    fabric_on_time = 0;
+    fabric_slipped = 0;
     tap_done = 0;
     tap_trigger_hit = 0;
     memory_test_busy = 0;
@@ -1002,6 +1092,7 @@ module opu_tb;
     stall_at[1] = meta[META_STALL2_AT];
     stall_length[1] = int'(meta[META_STALL2_LENGTH]);
     figures = meta[META_FIGURES][0];
+    fabric_timing = stall_percent == 0 && stall_at[0] == NONE && stall_at[1] == NONE;
     tap_mode = int'(meta[META_TAP_MODE]);
     tap_trigger = meta[META_TAP_TRIGGER];
     stim_total = 0;
@@ -1122,6 +1213,10 @@ module opu_tb;
 
     $display("run %s: %0d cycles, %0d beats in, %0d beats out, %0d beats discarded at a core reset", test_name,
              cycle, stim_total, sink_position, discarded_beats);
+    if (fabric_timing) begin
+      $display("fab_in to fab_out: %0d fabric beats on time, %0d a cycle later behind a weight amax or non-step beat",
+               fabric_on_time, fabric_slipped);
+    end
     if (latency_count > 0) begin
       $display("norm to clip: first %0d cycles, largest %0d cycles over %0d tensors", latency_first,
                latency_max, latency_count);
