@@ -46,10 +46,9 @@ proc matching_instances {pattern} {
 }
 
 # each slice's registers and clock gates stand on the spine side of their partition, under the input pin they
-# drive, and each lockup latch under the scan input it drives; they are held there while the rest of the top
-# is placed again around them, so that the logic between follows
+# drive, and each lockup latch under the scan input it drives, and the logic between follows them
 proc hook_start {} {
-  global partitions partition_halo slice_registers lockup_master place_density
+  global partitions partition_halo slice_registers lockup_master
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_box [[lindex [$block getRows] 0] getBBox]
@@ -104,27 +103,84 @@ proc hook_start {} {
   }
   if {![llength $held]} return
 
-  # the logic next to them is placed again, which the incremental placer does only for unplaced cells; nets
-  # that fan out widely (resets, enables) would pull cells from across the die
-  set neighbour_fanout 16
-  set freed 0
-  foreach inst $held {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-      if {[llength [$net getITerms]] > $neighbour_fanout} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        set master [$neighbour getMaster]
-        if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
-        if {[$neighbour getPlacementStatus] ne "PLACED"} continue
-        $neighbour setPlacementStatus NONE
-        incr freed
+  # the logic around them follows: the cells of their cones (to a depth of eight, over nets of at most 16
+  # pins) move by repeated averaging of the places of everything they connect to, while the held cells, the
+  # partition pins and every other cell stay put. The incremental global placer unlocks every cell after its
+  # first pass, and on top-9 it spread the whole top at 13% density unconverged (-9.4 ns after repair); moving
+  # only the direct neighbours left the multiplexers into the partition pins where global placement had put
+  # them (-511 ps at detailed placement, chains of 100 ps wires)
+  set cone_depth 8
+  set cone_fanout 16
+  set held_set [dict create]
+  foreach inst $held { dict set held_set $inst 1 }
+  set cone [dict create]
+  set frontier $held
+  for {set depth 0} {$depth < $cone_depth && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        if {[llength [$net getITerms]] > $cone_fanout} continue
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[dict exists $held_set $cell] || [dict exists $cone $cell]} continue
+          set master [$cell getMaster]
+          if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+          if {[$cell getPlacementStatus] ne "PLACED"} continue
+          dict set cone $cell {}
+          lappend next $cell
+        }
       }
     }
+    set frontier $next
   }
-  puts "detail_place: $freed cells beside them placed again"
-  global_placement -incremental -density $place_density
+
+  # each cone cell's links: other cone cells by name, fixed places as points
+  set places [dict create]
+  dict for {cell unused} $cone {
+    dict set places $cell [$cell getLocation]
+    set links {}
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $cone_fanout} continue
+      foreach other [$net getITerms] {
+        set other_cell [$other getInst]
+        if {$other_cell eq $cell} continue
+        if {[dict exists $cone $other_cell]} {
+          lappend links $other_cell
+        } elseif {[[$other_cell getMaster] isBlock]} {
+          lassign [$other getAvgXY] found x y
+          if {$found} { lappend links [list $x $y] }
+        } else {
+          lappend links [$other_cell getLocation]
+        }
+      }
+    }
+    dict set cone $cell $links
+  }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    dict for {cell links} $cone {
+      if {![llength $links]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach link $links {
+        if {[llength $link] == 2} {
+          lassign $link x y
+        } else {
+          lassign [dict get $places $link] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      dict set places $cell [list [expr {$sum_x / [llength $links]}] [expr {$sum_y / [llength $links]}]]
+    }
+  }
+  dict for {cell place} $places {
+    lassign $place x y
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  }
+  puts "detail_place: [dict size $cone] cells around them moved with them"
   foreach inst $held { $inst setPlacementStatus PLACED }
   estimate_parasitics -placement
 }
