@@ -586,6 +586,60 @@ measured before the clock tree and routing.
      - 
      - 
      - sdc passes, 39 of 39 items (the removed row was its only failure); routing open under its new row (the 9 shorts of net7041)
+   * - top-9 placed (incremental placer)
+     - opu_cluster
+     - detailed placement, stopped in setup repair: the stream-stage RTL (5af8360) with the tree and placement hooks of be5dbf8; the hook's incremental global placement unlocked every cell and spread the top at 13% density; partition views of route-4 written again with the view fix (see the next rows)
+     - -292.2 placed, -9,368 at the start of setup repair (a first placement on route-4's old views read -563.4)
+     - 
+     - not run
+     - not run
+     - not run
+     - 42,143 cells at synthesis (32,819 top-8)
+   * - top-9 placed
+     - opu_cluster
+     - detailed placement with the stream stage held beside each partition and its direct neighbours moved with it (be5dbf8); records in runs/top.rst
+     - -292.2 placed, -511.4 after detailed placement (read_select into u_part4/in_data[49]; ideal clocks, partition inputs 227 ps early)
+     - -95,712
+     - not run
+     - not run
+     - not run
+     - 75.0%
+   * - partition view against flat timing
+     - both
+     - route-4's views written again with the view fix, read against flat timing on top-8's netlists (not a record)
+     - same path: flat -311.1, old view -188.1, new view -310.5 at SS
+     - 
+     - FF hold through the pin: flat 318.8, new view 320.3
+     - 
+     - 
+     - 
+   * - top-8 skew by part
+     - opu_cluster
+     - own analysis of top-8's final by part (pins, partition flops, top flops), and tree-stage trials of the new hook on top-8's placement (placement parasitics)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top's flops 47.9 ps early at SS against the partitions' window; column taps within 9 ps SS, 15 ps FF in the trial
+   * - top mutants on the stream-stage RTL
+     - opu_cluster
+     - signoff --only mutants with the new reset, history, clock-gate and fab_out timing checks (not a record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 24 of 30 (bar 26), control 14 of 20 (bar 14); partition 28 of 30 and 19 of 20
+   * - CI on 91dde62
+     - all
+     - .ci/run on a clean clone with an empty HOME, beside top-9's build and an ECO trial
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 3,478 s
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
