@@ -9,7 +9,10 @@ placements of the partition `opu_part` (one lane and four `fakeram_256x64` each)
 **Status: not signed off.** Both levels are routed to GDS and each has a whole recorded `signoff run`. The
 partition's gives SIGNOFF PASS (runs/routing.rst, route-3, repeated from synthesis as route-4 with the same
 figures). The top's, on top-8, gives SIGNOFF FAIL (runs/top.rst, "top-8's detailed route, final and sign-off
-record"; runs/signoff.csv). Its misses are listed in signoff/pending.
+record"; runs/signoff.csv). Its misses are listed in signoff/pending. Since that record the top's fabric RTL,
+clock-tree, placement and ECO scripts and the partition's timing view have changed to answer it (runs/top.rst,
+"The stream stage and the fabric ports"). A top build on them (top-9) has reached its clock tree, and neither
+level has a record on the current files, so the figures below are still route-4's and top-8's.
 
 top-8 is the top with an 86 um spine, routed from its global route with nine markers left on one net at
 u_part7's west edge, and taken to final and GDS with the ECO stage skipped (`ECO_SKIP_LEVELS`), since the
