@@ -640,6 +640,23 @@ measured before the clock tree and routing.
      - 
      - 
      - passed in 3,478 s
-
+   * - top-9 placed (cone move) and tree look
+     - opu_cluster
+     - detailed placement with the stream stage's cones moved by averaging (43231b4); the tree stage's script run once on it in a scratch folder (not a stage of the build); records in runs/top.rst
+     - -185.4 placed (scan_in[1] into a stream-stage flop's scan input; fab_out_ready into the egress pops -120.5)
+     - -9,005
+     - not run
+     - not run
+     - not run
+     - 74.8%; taps within 7.6 ps SS, 12.4 ps FF; top registers 6.5 ps and 0.3 ps from the partitions' window; leaf means 48 ps apart at SS after 2,242 delay cells
+   * - ECO route trial, wires kept
+     - opu_cluster
+     - the ECO stage's script on a copy of top-8's routed database at six threads with the hook of be4424e (not a stage run), stopped in its second iteration
+     - 
+     - 
+     - 
+     - 
+     - 7,684 after the first iteration (1 h 53 min); 5,896 at 20% of the second
+     - 2,106 of 3,800 touched nets cleared; no DRT-1231 by then
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
