@@ -658,5 +658,6 @@ measured before the clock tree and routing.
      - 
      - 7,684 after the first iteration (1 h 53 min); 5,896 at 20% of the second
      - 2,106 of 3,800 touched nets cleared; no DRT-1231 by then
+
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
