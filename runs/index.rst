@@ -658,6 +658,15 @@ measured before the clock tree and routing.
      - 
      - 7,684 after the first iteration (1 h 53 min); 5,896 at 20% of the second
      - 2,106 of 3,800 touched nets cleared; no DRT-1231 by then
+   * - CI on be4424e
+     - all
+     - .ci/run on a clean clone with an empty HOME (the ECO hook and the placement hook's cone move), beside top-9's tree look
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 3,348 s
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.
