@@ -57,7 +57,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_sdc,$(level))))
 SIGNOFF ?= signoff
 
 .PHONY: signoff
-signoff: opu_part opu_cluster
+signoff: opu_part opu_cluster generated-cases
 	$(SIGNOFF) run signoff/opu_part.toml --record
 	$(SIGNOFF) run signoff/opu_cluster.toml --record
 	for level in opu_part opu_cluster; do \

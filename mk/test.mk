@@ -2,7 +2,7 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD_DIR)/ci
 
-.PHONY: test test-model test-flow-scripts test-cases test-function test-flow test-early test-floorplan cases
+.PHONY: test test-model test-flow-scripts test-cases test-function test-flow test-early test-floorplan cases generated-cases
 
 test: test-model test-flow-scripts test-cases test-function test-flow test-early test-floorplan
 
@@ -17,18 +17,24 @@ test-flow-scripts:
 cases:
 	$(PYTHON) tests/scenarios.py
 
+# the history run's files are over 5 MB each, so they are written here before the benches run and not committed
+GENERATED_CASES := history
+
+generated-cases:
+	$(PYTHON) tests/scenarios.py $(GENERATED_CASES) > /dev/null
+
 # the committed cases must equal what the generator writes now into a scratch folder (checks/ and floorplan/
-# hold hand-written inputs of other checks)
+# hold hand-written inputs of other checks, and the generated runs are not committed)
 CASES_SCRATCH := $(CI_OUT)/cases
 
 test-cases:
 	rm -rf $(CASES_SCRATCH)
 	$(PYTHON) tests/scenarios.py --out $(CASES_SCRATCH) > /dev/null
-	diff -r --exclude=checks --exclude=floorplan $(CASES_SCRATCH) tests/cases > $(CI_OUT)/cases.diff || \
+	diff -r --exclude=checks --exclude=floorplan $(foreach run,$(GENERATED_CASES),--exclude=$(run)) $(CASES_SCRATCH) tests/cases > $(CI_OUT)/cases.diff || \
 	  { head -c 2000 $(CI_OUT)/cases.diff; echo; echo "tests/cases is not what tests/scenarios.py writes (make cases writes it again)"; exit 1; }
 
 # lock, design and bench of both levels, with mutants and coverage
-test-function:
+test-function: generated-cases
 	$(SIGNOFF) run signoff/opu_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/opu_part
 	$(SIGNOFF) run signoff/opu_cluster.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/opu_cluster
 

@@ -90,7 +90,7 @@ lockup latches in the RTL. The partition's RTL is unchanged.
 | doc/ | specification, interface, integration notes, design review |
 | rtl/, models/ | the RTL, one module per file, and behavioural models of the memories |
 | model/ | the bit-exact Python reference model |
-| tb/, tests/ | the top-level testbench, the scenario generator, unit benches, model tests, tests of flow scripts, check inputs; tests/cases/ holds the bench cases that tests/scenarios.py writes, committed (`make cases` writes them again, and `make test` fails when they differ) |
+| tb/, tests/ | the top-level testbench, the scenario generator, unit benches, model tests, tests of flow scripts, check inputs; tests/cases/ holds the bench cases that tests/scenarios.py writes, committed (`make cases` writes them again, and `make test` fails when they differ), except the history run's files of over 5 MB each, which `make test` and `make signoff` write before the benches run |
 | flow/, constraints/ | Yosys and OpenROAD scripts, one per stage, and the SDC of both levels |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
 | scripts/, mk/ | the project's own checks and make fragments |
