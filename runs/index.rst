@@ -658,6 +658,15 @@ measured before the clock tree and routing.
      - 
      - 7,684 after the first iteration (1 h 53 min); 5,896 at 20% of the second
      - 2,106 of 3,800 touched nets cleared; no DRT-1231 by then
+   * - hand-off SDC read-back
+     - both
+     - make handoff on a copy of route-4's and top-8's builds (the stages' outputs taken as built); each written func SDC read back in sta with the hand-off netlist and SS SPEF
+     - partition +16.71 (record +16.7), top -188.14 (record -188.1)
+     - 
+     - top -24.0 at SS (record -23.8)
+     - 
+     - 
+     - the target built every view in 9 min 25 s; a missing database stops the SDC writer
    * - CI on be4424e
      - all
      - .ci/run on a clean clone with an empty HOME (the ECO hook and the placement hook's cone move), beside top-9's tree look

@@ -32,6 +32,8 @@ The RTL was frozen at commit e3f94d5; one change of the top's divider followed (
 
 ![top-8 routed, the final of the recorded run (ECO stage skipped), M7 to M9 hidden](runs/opu_cluster_routed_top8.png)
 
+![top-9 after detailed placement, the stream stage held beside each partition on the spine side, M7 to M9 hidden](runs/opu_cluster_placed_top9.png)
+
 ## Targets
 
 Each figure names its run in runs/index.rst and the commit that holds that run's flow and record. route-3 is
@@ -43,22 +45,22 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top-8 -188.1 ps at SS, 272 endpoints, output -117.5 ps (sign-off record, detailed route with the ECO stage skipped); before it: top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route; top-6's scratch final -1,930.8 ps (trial); earlier runs in runs/top.rst, **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final and trial sign-off, f0cd9f9 |
+| setup, every mode | met | partition +16.7 ps at SS (sign-off, route-3 and again route-4); top-8 -188.1 ps at SS, 272 endpoints, output -117.5 ps (sign-off record, detailed route with the ECO stage skipped); before it: top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route; top-6's scratch final -1,930.8 ps (trial); earlier runs in runs/top.rst; top-9 (stream-stage RTL) -185.4 ps after detailed placement with ideal clocks, not routed, **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final and trial sign-off, f0cd9f9; top-9 placed (cone move), 43231b4 |
 | hold, every mode | met | partition +1.9 ps at FF (sign-off, route-3 and again route-4); top-8 -44.9 ps at FF, 132 endpoints, -23.8 ps at SS (sign-off record); before it: top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); top-6's scratch final -771.7 ps (trial), **open** | route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final, f0cd9f9 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD, 0.47% VSS (sign-off); top-8 4.08% VDD, 4.33% VSS (sign-off record, the partitions joined at the middles of their pin straps, map runs/opu_cluster_ir_routed_top8.png); at the partition pins, joined at the top's V6 vias (own check ir_pins): 0.74% VDD, 0.88% VSS, 0.70% and 0.74% at the top's cells (map runs/opu_cluster_ir_pins_top8.png); bump to cell at 1.25 times the virus power, partition plus top at the pins: 1.53% VDD, 1.69% VSS against 3%, the partition's own 0.60% and 0.59% against 2% (specification, Power grid); early: 2.66% VDD on top-5's placement at a vectorless 268.7 mW a partition (same pin model), **open** (tool row) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863); ir_pins on top-8, 70fc66e (script c44a2dd); ir-early on top-5, c0a809c |
-| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 168.2 ps SS, 85.3 ps FF on top-8's final (flat, 75,498 flops; top-6's scratch final: 844.6 ps), **open** | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
+| skew | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 38.0 ps FF (scripts/clock_skew.tcl, route-3 and again route-4); cluster 168.2 ps SS, 85.3 ps FF on top-8's final (flat, 75,498 flops; top-6's scratch final: 844.6 ps); top-9's tree look: the top's registers 6.5 ps (SS) and 0.3 ps (FF) from the partitions' window, leaf means 48 ps apart at SS, **open** | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465); top-9 placed (cone move) and tree look, 43231b4 |
 | power at the virus load | | partition 56.4 mW, top 478.6 mW with the eight partitions (sign-off) | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
 | SLVT share | at most 28% | partition 5.34% (route-3 and again route-4); top 8.74% on top-8's final | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
 | scan shift, reset X | every chain shifts; no unknown control output | partition: 8 chains pass (route-3 and again route-4), reset check passes; top-8's final: 8 chains of 9,431 to 9,440 flops pass, and the reset check passes on both final netlists | route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465) |
 | memory test through the TAP | passes | passes on top-8's final netlists (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock | own checks on top-8, 70fc66e (flat timing script 46cb465); top-1, b69f3e3 |
 | DRC, LVS | clean | partition clean (sign-off); top-8: LVS passes, DRC on 574 windows has no judged marker (526,608 markers of rules that stock blocks break too), and the router's check finds 9 shorts of one net at u_part7's west edge, **open** | route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
 | fabric input / output delay | 555 / 500 ps | constrained; top-8's record: port registers within the budget against the mean clock arrival in every mode, output setup -117.5 ps on fab_out_data[191] (156 of 675 outputs), input hold -44.9 ps at FF on fab_in_data[576], **open** | CI, d244d29; top-8 routed and recorded, 70fc66e |
-| norm-to-clip latency | at most 60 cycles | 44 (partition and top benches) | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
+| norm-to-clip latency | at most 60 cycles | 45 in the top bench on the stream-stage RTL (5af8360, not a record); 44 in the records | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
 | throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
 | coverage | 90% lines and branches | partition 100% / 100%; top 100% / 99.5% (1,382 of 1,382 lines, 580 of 583 branches, top-8's record) | route-3, ec5c585; function.rst, 8cdd54c; top-8 routed and recorded, 70fc66e |
-| mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 23 / 14 with the memory-fault bench (top-8's record: 76.7%, control 70.0%), **open** | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43; top-8 routed and recorded, 70fc66e |
+| mutants | 26 of 30, 14 of 20 control | partition 28 / 19; top 24 / 14 on the stream-stage RTL with the new checks (top mutants on the stream-stage RTL, 91dde62, not a record); top 23 / 14 in top-8's record (76.7%, control 70.0%), **open** (all draw) | route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43; top-8 routed and recorded, 70fc66e |
 | cells per partition | estimated 28,000; planned about 71,000 at one lane (specification, Sizing) | 70,884 at synthesis (66,760 without buffers and ties, sign-off); the size check passes | route-3, ec5c585 |
-| cells, top | estimated 16,000; planned about 33,000, and 38,000 to 42,000 with the stream stage (specification, Sizing) | 42,143 at synthesis with the stream stage (top-9); 32,819 in top-8's record, where the size check passes | top-9; top-8 routed and recorded, 70fc66e |
+| cells, top | estimated 16,000; planned about 33,000, and 38,000 to 42,000 with the stream stage (specification, Sizing) | 42,143 at synthesis with the stream stage; 32,819 in top-8's record, where the size check passes | top-9 placed, 5af8360; top-8 routed and recorded, 70fc66e |
 | partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
 
 Open beyond the table: the top's ECO stage, which top-8 skipped; flat timing across both levels on top-8's final (setup -311.1 ps at SS in func, capture and bist (read_pointer into u_part2/u_ingress.input_data[16]), hold -36.6 ps at FF (fab_in_data[576]) and -7.5 ps in shift at FF); the clock slew of 154.6 ps at TT; the partitions' 64 scan inputs behind the lockup latches (equiv, rtl); and the cell counts of both levels.
