@@ -46,9 +46,18 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # memory test: flops capture functional data
     set_case_analysis 0 [get_ports scan_en]
-    # memory test: the test engine drives the memories at the core period
-    set_case_analysis 1 [get_ports bist_mode]
+    # memory test: bist_mode is left free, so that its rise and fall are timed under the bound below, and the
+    # test engine drives the memories at the core period
   }
+}
+
+# bist_mode comes from the top's memory test controller, which raises it one core cycle before the one-cycle
+# bist_start pulse; the engine leaves reset on bist_mode and takes the pulse at the next edge, so bist_mode must
+# reach the engine and the memory input multiplexers within two core cycles of the controller's edge
+# (interface, Memory test); func, shift and capture hold it constant, and the views carry a plain arc
+if {$mode ne "view"} {
+  set_multicycle_path -setup 2 -from [get_ports bist_mode]
+  set_multicycle_path -hold 1 -from [get_ports bist_mode]
 }
 
 # flow mode: scan_en changes only between shift and capture, at the 10 ns shift period, so its fanout is
@@ -56,11 +65,6 @@ switch $mode {
 if {$mode eq "flow"} {
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
-  # bist_mode selects the memory test muxes and every sign-off mode holds it by case analysis (0 in func,
-  # shift and capture, 1 in bist); it comes from the top's test controller, which stays in reset while trst_n
-  # is low in mission mode (the assertion on bist_mode in opu_cluster), so no path starts at it in any mode;
-  # left timed here, it drew the last repair onto paths that sign-off never times (-77.6 ps)
-  set_false_path -from [get_ports bist_mode]
 }
 
 # port drivers and loads; the views are written without drivers, so that no arc carries a driver's delay

@@ -85,8 +85,9 @@ the bench runs are named by their ``+test`` argument, and their results are in t
    * - R11
      - medium
      - No floorplan existed for two lanes, where a column of two 256 x 128 memories is taller than the core.
-     - A two-lane floorplan with the memories in one row along the north edge.
-     - Floorplan check script at the chosen ``LANES``.
+     - None. The two-lane floorplan is not built, and only ``LANES`` = 1 is hardened. The flow has one memory
+       placement, two memories stacked in a west and an east column, whatever ``LANES`` is.
+     - Floorplan check script on the placed partition at ``LANES`` = 1.
    * - R12
      - medium
      - Cluster skew had no share for the top; the stock tree clocks partition flops about 85 ps after the top's.

@@ -155,7 +155,12 @@ the period outside, and the cluster's own sign-off holds them.
      - 44% to 56%
      - input delay 667 / 0 ps
      - the top's reset copy for that partition
-   * - ``bist_mode``, ``bist_start``
+   * - ``bist_mode``
+     - in
+     - 44% to 56%
+     - input delay 667 / 0 ps, over 2 cycles
+     - the memory test controller
+   * - ``bist_start``
      - in
      - 44% to 56%
      - input delay 667 / 0 ps
@@ -455,9 +460,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its registers are
 The memory test runs March C- on all 33 memories at once and destroys their contents. It is run as follows.
 
 1. Stop mission traffic, raise ``trst_n`` and go to Run-Test/Idle.
-2. Shift instruction 0010 (BIST_CONTROL) and data 1. The memory test controller raises ``bist_mode`` 3
-   ``clk`` cycles after Update-DR sets the run bit, and ``fab_in_ready`` stays low while it is high.
-3. Stay in Run-Test/Idle for at least 150 ``tck`` cycles. The test takes 2,564 ``clk`` cycles from its start.
+2. Shift instruction 0010 (BIST_CONTROL) and data 1. The memory test controller raises ``bist_mode`` 2
+   ``clk`` cycles after the first ``clk`` edge that samples the run bit set by Update-DR, and ``fab_in_ready``
+   stays low while it is high.
+3. Stay in Run-Test/Idle for at least 150 ``tck`` cycles. Done is in the status 2,567 ``clk`` cycles after the
+   first ``clk`` edge that samples the run bit, and a capture sees it from about 145 ``tck`` cycles after the
+   edge that leaves Update-DR.
 4. Shift instruction 0011 (BIST_STATUS) and read 10 bits. Done with no fail bit is a pass.
 5. Shift instruction 0010 and data 0, which lowers ``bist_mode`` and clears the status.
 6. Hold ``rst_n`` low for at least 2 cycles and lower ``trst_n`` before mission traffic.

@@ -10,8 +10,8 @@ beat field are given in *Frogmouth-OPU cluster specification*, which this docume
 specification's. Figures marked as planned, or as taken from the RTL, are design values that a verifier checks
 against the ports and that may change with the RTL.
 
-Both levels take the parameter ``LANES`` (1 or 2, built at 1). A tile is T = 512 steps, and a state word is
-written back L = 41 steps after it is read.
+Both levels take the parameter ``LANES`` (1 or 2, built at 1), and the top's ``LANES`` must equal that of the
+partition. A tile is T = 512 steps, and a state word is written back L = 41 steps after it is read.
 
 Ports
 =====
@@ -465,6 +465,11 @@ Buffers
 Latency
 =======
 
+A figure in cycles counts rising edges of ``clk`` from the edge that samples its cause, such as a transfer or an
+input seen high, to the edge from which its effect is seen. A step beat taken at ``in`` on edge N whose data beat
+is offered from edge N + 4 therefore takes 4 cycles. Every figure in cycles in this document is counted so, with
+``tck`` in place of ``clk`` for the TAP.
+
 .. list-table::
    :header-rows: 1
    :widths: 58 14 14 14
@@ -498,7 +503,8 @@ Latency
      - 
      - 1
      - cycles
-   * - throughput in either pass, per lane
+   * - throughput in either pass, per lane, sustained within a pass; the pass 1 of a tensor that follows another
+       loses up to 2 cycles at ``fab_in``
      - 1
      - 1
      - element a cycle
@@ -579,8 +585,8 @@ outcome. Where the outcome does not depend on the order, the table says so.
    * - ``trst_n`` during traffic
      - Only the TAP is reset. The core domain and its traffic are not affected.
    * - ``trst_n`` during a memory test
-     - The run bit clears, which ends the test. ``bist_mode`` falls as soon as the cleared bit has crossed into
-       ``clk`` (3 cycles) and the memories return to the mission path. The memory contents are undefined.
+     - The run bit clears, which ends the test. ``bist_mode`` falls 2 cycles after the first ``clk`` edge that
+       samples the cleared bit, and the memories return to the mission path. The memory contents are undefined.
    * - ``bist_mode`` rising while traffic is present
      - ``in_ready`` and ``fab_in_ready`` fall in the next cycle and stay low. Steps already taken still make
        their data beats, but the memories serve the test engine, so their weights and drained words are
@@ -607,8 +613,8 @@ TAP reset
 
 ``trst_n`` is asynchronous and active low and resets the TAP alone. The TAP goes to Test-Logic-Reset, the
 instruction becomes IDCODE and the run bit clears, which ends any memory test. Entering Test-Logic-Reset through
-``tms`` (five rising edges of ``tck`` with ``tms`` high) has the same effect. The core domain is not affected,
-and no core register other than the memory test controller sees the TAP.
+``tms`` (five rising edges of ``tck`` with ``tms`` high) has the same effect at the next rising edge of ``tck``.
+The core domain is not affected, and no core register other than the memory test controller sees the TAP.
 
 Test access port
 ================
@@ -642,7 +648,10 @@ is driven 0, not left floating, outside Shift-IR and Shift-DR.
      - 1 bit
      - captures 0
 
-The instruction register captures 0001 at Capture-IR, and a new instruction takes effect at Update-IR.
+The instruction register captures 0001 at Capture-IR. The instruction and the run bit are loaded at the rising
+edge of ``tck`` that leaves Update-IR or Update-DR, and return to IDCODE and 0 at the first rising edge of ``tck``
+after Test-Logic-Reset is entered through ``tms`` (whatever ``tms`` is at that edge), in both cases half a ``tck``
+period after the falling edge at which IEEE 1149.1 updates or resets them.
 
 .. list-table:: IDCODE register
    :header-rows: 1
@@ -690,8 +699,9 @@ The instruction register captures 0001 at Capture-IR, and a new instruction take
      - a read in partition p differed (valid when done is 1)
 
 The status crosses from ``clk`` into ``tck`` through two-stage synchronizers, so Capture-DR sees the status of
-two to three rising edges of ``tck`` earlier. Done is set one ``clk`` cycle after the fail bits, so a capture
-never sees done with fail bits that are not final. Bits shifted into BIST_STATUS are discarded.
+two to three rising edges of ``tck`` earlier. Done is set one ``clk`` edge after the fail bits, so a capture
+never sees done with fail bits that are not final. Bits shifted into BIST_STATUS reach ``tdo`` after ten shifts
+and change no status.
 
 Memory test
 ===========
@@ -725,14 +735,15 @@ Through the TAP
      - run set at the rising edge of ``tck`` that leaves Update-DR
    * - 4
      - stay in Run-Test/Idle for at least 150 cycles of ``tck``
-     - ``bist_mode`` rises 3 ``clk`` cycles after run is set, ``bist_start`` pulses for one cycle a cycle
-       later, and the march runs in every memory
+     - ``bist_mode`` rises 2 ``clk`` cycles after the first ``clk`` edge that samples run set, ``bist_start`` is
+       high for one cycle from the next edge, and the march runs in every memory
    * - 5
      - shift instruction 0011 (BIST_STATUS), Capture-DR, shift 10 bits out
      - bit 0 done, bit 1 top fail, bit 2 + p partition p fail
    * - 6
      - shift instruction 0010, shift data 0, Update-DR
-     - ``bist_mode`` falls 3 ``clk`` cycles later and the status clears
+     - ``bist_mode`` falls 2 ``clk`` cycles after the first ``clk`` edge that samples run clear, and the status
+       clears
    * - 7
      - assert ``rst_n`` for at least 2 cycles, lower ``trst_n`` for mission mode
      - the core is ready for mission traffic
@@ -743,18 +754,22 @@ Through the TAP
 
    * - interval
      - length
-   * - run set to ``bist_mode`` high
+   * - first ``clk`` edge that samples run set, to ``bist_mode`` high
+     - 2 ``clk`` cycles
+   * - first ``clk`` edge that samples run set, to ``bist_start`` high for one cycle
      - 3 ``clk`` cycles
-   * - ``bist_mode`` high to ``bist_start`` high
-     - 1 ``clk`` cycle
-   * - ``bist_start`` high to ``bist_done`` high at every partition
-     - 2,562 ``clk`` cycles
-   * - ``bist_start`` high to done in the status
-     - 2,564 ``clk`` cycles
-   * - done in the status to its capture in BIST_STATUS
-     - 3 ``tck`` cycles at most
-   * - run set to a capture that sees done, at 1.111 ns and 20 ns
-     - about 2,568 ``clk`` cycles (2.85 us) and 3 ``tck`` cycles, 146 ``tck`` cycles in all
+   * - ``bist_mode`` from the controller's edge to every partition's memory test engine and memory input
+       multiplexers
+     - within 2 ``clk`` cycles, a timing bound that the constraints hold
+   * - edge that samples ``bist_start`` high, to ``bist_done`` high at every partition
+     - 2,561 ``clk`` cycles
+   * - edge that samples ``bist_start`` high, to done in the status
+     - 2,563 ``clk`` cycles
+   * - first ``tck`` edge that samples done in the status, to the first capture in BIST_STATUS that sees it
+     - 2 ``tck`` cycles
+   * - run set to the first capture that sees done, at 1.111 ns and 20 ns
+     - 2,567 ``clk`` cycles (2.85 us) from the first ``clk`` edge that samples run set to done in the status,
+       about 145 ``tck`` cycles from the ``tck`` edge that sets run
 
 The memory test controller starts a test only on a rising run bit seen after a core reset. A run bit that was
 already set when a core reset ended starts nothing until it has been written 0 and then 1. ``fab_in_ready`` is
@@ -763,10 +778,10 @@ low from the cycle after ``bist_mode`` rises until the cycle after it falls.
 At the partition
 ----------------
 
-``bist_mode`` high selects the memory test engine for the four memories and holds ``in_ready`` low from the
-next cycle. A rising ``bist_start``, sampled by ``clk`` while ``bist_mode`` is high, starts the march. If
-``bist_start`` is high in cycle 0, ``bist_done`` is high from cycle 2,562, with ``bist_fail`` valid in the same
-cycle. Both stay until ``bist_mode`` falls, which clears them at the next rising edge, or until a new rising
+``bist_mode`` high selects the memory test engine for the four memories and holds ``in_ready`` low from the next
+cycle. A rising ``bist_start``, sampled by ``clk`` while ``bist_mode`` is high, starts the march. If edge N
+samples ``bist_start`` high, ``bist_done`` is high from edge N + 2,561, with ``bist_fail`` valid from the same
+edge. Both stay until ``bist_mode`` falls, which clears them at the next rising edge, or until a new rising
 ``bist_start`` restarts the test. Lowering ``bist_mode`` aborts a test. The memory contents are lost.
 
 Scan and modes

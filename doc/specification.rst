@@ -22,7 +22,8 @@ Parameters
      - meaning
    * - ``LANES``
      - 1
-     - lanes per partition (1 or 2 are legal; 1 is built, see *Sizing*)
+     - lanes per partition (1 or 2 are legal; 1 is built, see *Sizing*). The top's ``LANES`` must equal that
+       of the partition.
    * - ``PARTS``
      - 8
      - partitions in the cluster
@@ -202,13 +203,15 @@ never appear on the fabric ports.
 Tensor stream
 -------------
 
-The fabric sends each tensor as two configuration beats (page 0, then page 1), its pass 1, then its pass 2.
-Pass 1 and pass 2 are each a whole number of tiles and carry the same elements in the same order. The last beat
-of each pass has the last flag. Between the passes the top accepts no beat until the coefficient is acknowledged
-(see *Flow control*). The next tensor's configuration may follow the previous tensor's last pass-2 beat at once.
-A stream ends with one tile of idle beats, which drains the last tile and writes back the last elements. The
-configuration of slice 0 gives the top its clip threshold and tensor number; slice p gives partition p its
-scalars. Every slice of a configuration beat normally carries the same values.
+The fabric sends each tensor as two configuration beats (page 0, then page 1), its pass 1, then its pass 2. Pass 1
+and pass 2 are each a whole number of tiles and carry the same elements in the same order. The last beat of each
+pass has the last flag. Between the passes the top accepts no beat until the coefficient is acknowledged (see
+*Forwarding and flow control*). The next tensor's configuration may follow the previous tensor's last pass-2 beat
+at once. Idle beats between tensors come in whole tiles, so that every pass starts at a tile boundary. A stream
+ends with one tile of idle beats, which drains the last tile and writes back the last elements. A new stream may
+follow the closing idle tile without a reset. The configuration of slice 0 gives the top its clip threshold and
+tensor number; slice p gives partition p its scalars. The tensor number must be the same in every slice. The other
+scalars may differ.
 
 A beat sequence that breaks these rules (a pass that is not whole tiles, a pass-2 beat without a coefficient,
 an unknown kind) gives undefined weights but never stalls the cluster. Reserved kinds are consumed as no-ops.
@@ -327,7 +330,8 @@ and its gradient amax A is the largest partition amax (NaN if any is NaN). Then:
 - skip = 1 when A is NaN or infinity (a non-finite gradient). The coefficient is then +0.
 - Otherwise N = sqrt(S), correctly rounded (square root of +0 is +0, of +infinity is +infinity), and the
   coefficient C is 1.0 when N <= thr and the correctly rounded quotient thr / N otherwise, where thr is the clip
-  threshold. A square sum that overflowed to infinity from finite elements gives N = infinity and C = +0.
+  threshold. A square sum that overflowed to infinity from finite elements gives N = infinity and, for a finite
+  threshold, C = +0.
 
 The clip threshold must be a positive finite FP32 value; for other values the coefficient is whatever the rules
 above give.
@@ -385,11 +389,10 @@ written back unchanged and give no output byte.
 BF16(x) rounds FP32 x to BF16 to nearest, ties to even; a NaN becomes 0x7FC0, and a result beyond the BF16
 range becomes infinity.
 
-The E4M3 code of y = w' * 2^-k (an exact change of exponent, flushed below 2^-126 and overflowing to infinity by
-the rules above) is y rounded to nearest, ties to even, to E4M3 with its subnormals (smallest 2^-9), then
-saturated to +-448; a NaN y gives 0x7F or 0xFF by its sign bit, which is that of w' (the change of exponent
-keeps a NaN's sign). A y whose magnitude rounds to zero gives a zero of
-y's sign.
+The E4M3 code of y = w' * 2^-k (an exact change of exponent in which a subnormal w' is read as zero, flushed below
+2^-126 and overflowing to infinity by the rules above) is y rounded to nearest, ties to even, to E4M3 with its
+subnormals (smallest 2^-9), then saturated to +-448; a NaN y gives 0x7F or 0xFF by its sign bit, which is that of
+w' (the change of exponent keeps a NaN's sign). A y whose magnitude rounds to zero gives a zero of y's sign.
 
 The weight amax of a partition is the largest \|w'\| over the tensor's non-padded elements in its lanes, NaN
 values left out, +0 when there are none. It is a comparison of magnitudes, so a subnormal weight (possible only
@@ -657,7 +660,8 @@ test in progress is aborted, and its status reads not done.
 
 ``trst_n`` is asynchronous and active low and resets the TAP alone: the TAP goes to Test-Logic-Reset, the
 instruction becomes IDCODE and the test control register clears, which ends any memory test (the memories return
-to the mission path within three ``clk`` cycles, the synchronizer's latency). The core domain and its traffic are not affected.
+to the mission path two ``clk`` cycles after the first ``clk`` edge that samples the cleared run bit). The core
+domain and its traffic are not affected.
 
 Test access port and memory test
 ================================
@@ -684,10 +688,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register (captures 0001).
      - 1 bit
 
 The run bit crosses into ``clk`` through a two-stage synchronizer. Its rising edge makes the memory test
-controller raise ``bist_mode`` to every partition and its own history memory, pulse ``bist_start`` one cycle
-later, run March C- on the history memory, and wait for every partition's ``bist_done``. From the cycle after
-``bist_mode`` rises until the cycle after it falls, ``fab_in_ready`` is low. Status crosses back into ``tck`` through two-stage synchronizers. Clearing run
-lowers ``bist_mode`` and clears the status. Mission traffic must be stopped while a memory test runs, and a core reset follows it, because the memories' contents are lost.
+controller raise ``bist_mode`` to every partition and its own history memory, pulse ``bist_start`` for one cycle
+from the next edge, run March C- on the history memory, and wait for every partition's ``bist_done``. From the
+cycle after ``bist_mode`` rises until the cycle after it falls, ``fab_in_ready`` is low. Status crosses back into
+``tck`` through two-stage synchronizers. Clearing run lowers ``bist_mode`` and clears the status. Mission traffic
+must be stopped while a memory test runs, and a core reset follows it, because the memories' contents are lost.
 
 Mode ``func`` relies on ``trst_n`` held low by the chip in mission mode, so ``bist_mode`` never leaves 0; a
 testbench assertion checks it.
@@ -783,9 +788,10 @@ die of 816.8 x 345.9 um.
 Power grid
 ==========
 
-The partition has M1 and M2 rails, M5 straps (0.12 um, 5.4 um pitch) over the logic and the memories, and M6
-strap pairs (0.288 um, 5.4 um pitch) that are also its supply pins. No M6 strap lies in the four free bands,
-which leave a third of the M6 tracks to the top's wiring.
+The partition has M1 and M2 rails, M5 straps (0.12 um) over the logic and the memories, and M6 strap pairs
+(0.288 um, 5.4 um pitch) that are also its supply pins. The M5 straps are on a 2.7 um pitch, because at 5.4 um the
+memories at the die's edges drop 0.81% (VDD) and 0.86% (VSS), above the partition's 0.8% share. No M6 strap lies
+in the four free bands, which leave a third of the M6 tracks to the top's wiring.
 
 The top adds M7 strap pairs (0.544 um, 10.8 um pitch) that cross the partitions and drop vias onto their M6
 straps. M8 and M9 carry no signals and are covered by 2 um VDD and VSS straps alternating every 3.125 um, so
