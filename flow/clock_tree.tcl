@@ -28,6 +28,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_layers
+
+# the memories are balanced on the wire model the tree was built with, since the platform's clock wires made the
+# long net to a memory's buffer look about 100 ps later; repair then goes on with it too
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+balance_memory_clocks $memory_clocks
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $reports/8_clock_tree_skew_before_repair.rpt
 

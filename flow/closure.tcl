@@ -1,6 +1,10 @@
 # setup at SS and hold at FF, each corner with its own Liberty
 set closure_corners {SS FF}
 
+# memory clock pins: at least this much after the earliest flip-flop, reached with these buffers
+set memory_clock_lag 10
+set memory_clock_buffer BUFx4_ASAP7_75t_L
+
 # stages after the tree time the clock as built, with port budgets against its mean arrival
 proc load_closure_stage {name} {
   global results
@@ -35,13 +39,12 @@ proc cell_area {} {
   return $area
 }
 
-# skew as the spread of the clock's late rising arrival over the flip-flops' clock pins (the worst over the
-# loaded corners), memories left out; a flow figure only, the own skew check measures each corner on its own
+# skew as the spread of the clock's late rising arrival over every register clock pin, memories included (the
+# worst over the loaded corners); a flow figure only, the own skew check measures each corner on its own
 proc clock_skew {} {
   set earliest ""
   set latest ""
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e6} continue
     if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
@@ -156,6 +159,55 @@ proc attach_memory_clocks {pins} {
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s/clk on its own %s, a sibling of %s %.1f um away" [$memory getName] \
       [[$best getMaster] getName] [$best getName] [microns $best_distance]]
+  }
+}
+
+# a memory's own buffer drives one pin, so it is faster than the flops' leaf buffers and the memories led the
+# flops by up to 60 ps at SS; buffers are added in front of each memory clock pin until it arrives at least
+# memory_clock_lag after the earliest flip-flop, so that the skew over every sink stays that of the flops
+proc balance_memory_clocks {pins} {
+  global memory_clock_lag memory_clock_buffer memory_masters
+  set block [ord::get_db_block]
+  set flop_arrivals {}
+  set blocks $memory_masters
+  if {[info exists ::partitions]} { lappend blocks {*}$::partitions }
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} continue
+    lappend flop_arrivals $arrival
+  }
+  if {![llength $flop_arrivals]} { error "no flip-flop clock arrival found" }
+  set earliest [tcl::mathfunc::min {*}$flop_arrivals]
+  set latest [tcl::mathfunc::max {*}$flop_arrivals]
+  set target [expr {$earliest + $memory_clock_lag}]
+  foreach pin $pins {
+    set memory [$pin getInst]
+    set name [string map {. _} [$memory getName]]
+    set sta_name [$memory getName]/[[$pin getMTerm] getName]
+    set start [get_property [get_pins $sta_name] arrival_max_rise]
+    set arrival $start
+    for {set added 0} {$arrival < $target && $added < 8} {incr added} {
+      set driver_net [$pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] clkbuf_memory_${name}_delay$added]
+      set net [odb::dbNet_create $block clk_memory_${name}_delay$added]
+      $net setSigType CLOCK
+      $pin disconnect
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      set previous [$block findInst clkbuf_memory_$name]
+      if {$added > 0} { set previous [$block findInst clkbuf_memory_${name}_delay[expr {$added - 1}]] }
+      lassign [$previous getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      global_connect
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $sta_name] arrival_max_rise]
+    }
+    if {$arrival < $target} { error "$sta_name: clock arrives at $arrival, short of $target after $added buffers" }
+    puts [format "clock: %s from %.1f to %.1f ps with %d buffers (flip-flops %.1f to %.1f ps)" $sta_name \
+      $start $arrival $added $earliest $latest]
   }
 }
 

@@ -1,6 +1,6 @@
-# skew is the latest minus the earliest arrival of the clock's rising edge at the clock pins of the flip-flops it
-# reaches through the tree and its clock gates, at one corner, from late arrivals without the OCV derate.
-# memories and latches are left out, and across the cluster every partition's flops count with the top's.
+# skew is the latest minus the earliest arrival of the clock's rising edge at every sink it reaches through the
+# tree and its clock gates (flip-flops and memory clock pins), at one corner, from late arrivals without the OCV
+# derate; latches are left out, and across the cluster every partition's sinks count with the top's
 
 source scripts/flat_design.tcl
 
@@ -47,21 +47,23 @@ proc run_clock_skew {} {
     }
   }
   if {[llength $flops] < 2} { error "[llength $flops] flip-flop clock pins on $clock_name" }
+  set sinks [concat $flops $memories]
 
-  lassign [spread $flops] earliest latest unreached
-  if {$unreached > 0} { error "$unreached of [llength $flops] flip-flop clock pins have no arrival" }
+  lassign [spread $sinks] earliest latest unreached
+  if {$unreached > 0} { error "$unreached of [llength $sinks] clock sinks have no arrival" }
   set skew_ps [expr {([lindex $latest 0] - [lindex $earliest 0]) * 1e12}]
   puts [format "clock_skew: earliest %.1f ps at %s" [expr {[lindex $earliest 0] * 1e12}] [lindex $earliest 1]]
   puts [format "clock_skew: latest %.1f ps at %s" [expr {[lindex $latest 0] * 1e12}] [lindex $latest 1]]
-  if {[llength $memories] > 0} {
-    lassign [spread $memories] memory_earliest memory_latest
-    puts [format "clock_skew: %d memory clock pins from %.1f to %.1f ps, not counted" [llength $memories] \
-      [expr {[lindex $memory_earliest 0] * 1e12}] [expr {[lindex $memory_latest 0] * 1e12}]]
+  foreach {kind pins} [list flip-flops $flops "memory clock pins" $memories] {
+    if {![llength $pins]} continue
+    lassign [spread $pins] kind_earliest kind_latest
+    puts [format "clock_skew: %d %s from %.1f to %.1f ps" [llength $pins] $kind \
+      [expr {[lindex $kind_earliest 0] * 1e12}] [expr {[lindex $kind_latest 0] * 1e12}]]
   }
   # each part's own window
   if {[llength $instances]} {
     set groups [dict create top {}]
-    foreach pin $flops {
+    foreach pin $sinks {
       set name [get_full_name $pin]
       set group top
       foreach instance $instances {
@@ -71,13 +73,14 @@ proc run_clock_skew {} {
     }
     dict for {group pins} $groups {
       lassign [spread $pins] group_earliest group_latest
-      puts [format "clock_skew: %s, %d flip-flops from %.1f to %.1f ps" [expr {$group eq "top" ? "the top's own" : $group}] \
+      puts [format "clock_skew: %s, %d sinks from %.1f to %.1f ps" [expr {$group eq "top" ? "the top's own" : $group}] \
         [llength $pins] [expr {[lindex $group_earliest 0] * 1e12}] [expr {[lindex $group_latest 0] * 1e12}]]
     }
   }
   set met [expr {$skew_ps <= $limit_ps}]
-  puts [format "clock_skew: %s%s, corner %s: %d flip-flops, skew %.1f ps (limit %s ps) %s" $top \
-    [expr {$part ne "" ? " with [llength $instances] $part, flat" : ""}] $corner [llength $flops] $skew_ps $limit_ps \
+  puts [format "clock_skew: %s%s, corner %s: %d sinks (%d flip-flops, %d memories), skew %.1f ps (limit %s ps) %s" $top \
+    [expr {$part ne "" ? " with [llength $instances] $part, flat" : ""}] $corner [llength $sinks] [llength $flops] \
+    [llength $memories] $skew_ps $limit_ps \
     [expr {$met ? "MET" : "MISSED"}]]
   return $met
 }
