@@ -27,6 +27,32 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1111
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
+# memory test status: done (status[0]) is set one core cycle after the fail bits, so that a capture never sees
+# done with fail bits that are not final (interface, Test access port). Under the one-period bound a fail bit
+# could still reach its synchronizer after done, so the nine fail bits are bounded to half a core period, which
+# keeps each ahead of done by half a period less the launch clock skew. The registers are found from the status
+# nets, since synthesis names a register after its cell type
+set tck_registers [lmap status_cell [all_registers -clock [get_clocks tck] -cells] { get_full_name $status_cell }]
+set fail_registers {}
+set fail_synchronizers {}
+for {set status_bit 1} {$status_bit < 10} {incr status_bit} {
+  set status_net [get_nets -quiet "status\[$status_bit\]"]
+  set status_register {}
+  set status_synchronizer {}
+  if {[llength $status_net] == 1} {
+    set status_register [get_fanin -to $status_net -flat -only_cells -startpoints_only]
+    foreach status_cell [get_fanout -from $status_net -flat -only_cells -endpoints_only] {
+      if {[get_full_name $status_cell] in $tck_registers} { lappend status_synchronizer $status_cell }
+    }
+  }
+  if {[llength $status_register] != 1 || [llength $status_synchronizer] != 1} {
+    error "status\[$status_bit\]: not one register and one tck synchronizer"
+  }
+  lappend fail_registers $status_register
+  lappend fail_synchronizers $status_synchronizer
+}
+set_max_delay -ignore_clock_latency -from $fail_registers -to $fail_synchronizers 555
+
 # the memory test controller's mode register, found as the one register behind the top's bist_mode net,
 # since synthesis names a register after its cell type; a QN output is high while bist_mode is low
 set bist_mode_register [get_fanin -to [get_nets bist_mode] -flat -only_cells -startpoints_only]
@@ -66,9 +92,19 @@ switch $mode {
     set_case_analysis 0 [get_ports test_mode]
     # memory test: flops capture functional data
     set_case_analysis 0 [get_ports scan_en]
-    # memory test: the controller holds the memories on their test path at the core period
-    set_case_analysis [expr {!$bist_mode_off}] $bist_mode_pin
+    # memory test: bist_mode is left free, so that its rise and fall are timed under the bound below
   }
+}
+
+# bist_mode rises one core cycle ahead of the bist_start pulse, and each partition's test engine leaves reset
+# on it and takes the pulse at the next edge, so bist_mode has two core cycles to reach the engines and the
+# memory multiplexers in the partitions (interface, Memory test). The top's own loads keep one cycle. The
+# paths are named through the partition pins, which are endpoints on the partition's timing model and
+# hierarchical pins when the partition is read flat
+if {$mode ne "view"} {
+  set bist_mode_loads [get_pins u_part*/bist_mode]
+  set_multicycle_path -setup 2 -from $bist_mode_register -through $bist_mode_loads
+  set_multicycle_path -hold 1 -from $bist_mode_register -through $bist_mode_loads
 }
 
 # flow mode: scan_en changes only between shift and capture, at the 10 ns shift period, so its fanout is

@@ -588,10 +588,10 @@ outcome. Where the outcome does not depend on the order, the table says so.
      - The run bit clears, which ends the test. ``bist_mode`` falls 2 cycles after the first ``clk`` edge that
        samples the cleared bit, and the memories return to the mission path. The memory contents are undefined.
    * - ``bist_mode`` rising while traffic is present
-     - ``in_ready`` and ``fab_in_ready`` fall in the next cycle and stay low. Steps already taken still make
-       their data beats, but the memories serve the test engine, so their weights and drained words are
-       undefined and the memory contents are lost. Mission traffic must be stopped before a memory test, and a
-       core reset must follow it.
+     - ``fab_in_ready`` falls in the next cycle and ``in_ready`` within two, and both stay low. Steps already
+       taken still make their data beats, but the memories serve the test engine, so their weights and drained
+       words are undefined and the memory contents are lost. Mission traffic must be stopped before a memory
+       test, and a core reset must follow it.
 
 Reset
 =====
@@ -700,8 +700,9 @@ period after the falling edge at which IEEE 1149.1 updates or resets them.
 
 The status crosses from ``clk`` into ``tck`` through two-stage synchronizers, so Capture-DR sees the status of
 two to three rising edges of ``tck`` earlier. Done is set one ``clk`` edge after the fail bits, so a capture
-never sees done with fail bits that are not final. Bits shifted into BIST_STATUS reach ``tdo`` after ten shifts
-and change no status.
+never sees done with fail bits that are not final. Clearing run clears done and the fail bits at the same
+``clk`` edge, so a capture in the next few ``tck`` cycles can see done without its fail bits. The status must be
+read before run is cleared. Bits shifted into BIST_STATUS reach ``tdo`` after ten shifts and change no status.
 
 Memory test
 ===========
@@ -779,7 +780,7 @@ At the partition
 ----------------
 
 ``bist_mode`` high selects the memory test engine for the four memories and holds ``in_ready`` low from the next
-cycle. A rising ``bist_start``, sampled by ``clk`` while ``bist_mode`` is high, starts the march. If edge N
+cycle, or from the second in the layout, whose paths from ``bist_mode`` have two cycles. A rising ``bist_start``, sampled by ``clk`` while ``bist_mode`` is high, starts the march. If edge N
 samples ``bist_start`` high, ``bist_done`` is high from edge N + 2,561, with ``bist_fail`` valid from the same
 edge. Both stay until ``bist_mode`` falls, which clears them at the next rising edge, or until a new rising
 ``bist_start`` restarts the test. Lowering ``bist_mode`` aborts a test. The memory contents are lost.

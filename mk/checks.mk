@@ -13,6 +13,9 @@ CHECK_CLUSTER_SPEF ?= none
 CHECK_PART_NETLIST ?= $(CHECKS_DIR)/netlists/opu_part.v
 CHECK_CLUSTER_NETLIST ?= $(CHECKS_DIR)/netlists/opu_cluster.v
 
+# the partition's timing model, as the top's flow and sign-off read it; %s is slow or fast
+CHECK_PART_LIB ?= $(BUILD_DIR)/opu_part/$(if $(filter %/7_detail_place.odb,$(CHECK_PART_DB)),early,abstract)/opu_part_%s.lib
+
 # a placed database has no clock tree yet
 CHECK_CLOCKS ?= $(if $(filter none,$(CHECK_CLUSTER_SPEF)),ideal,propagated)
 
@@ -28,9 +31,10 @@ CLUSTER_SKEW_LIMIT_PS := 100
 expect_check_failure = status=0; $(1) || status=$$?; echo "bad case: exit $$status, expected 1"; test $$status -eq 1
 
 .PHONY: checks checks-cases
-checks: check-slvt check-reset-x check-scan-shift check-flat-timing check-clock-skew check-memory-test check-ir-pins
+checks: check-slvt check-reset-x check-scan-shift check-flat-timing check-clock-skew check-memory-test check-ir-pins \
+  check-bist-mode-bound check-status-order
 checks-cases: check-slvt-cases check-reset-x-cases check-scan-shift-cases check-flat-timing-cases check-clock-skew-cases \
-  check-memory-test-cases check-ir-pins-cases
+  check-memory-test-cases check-ir-pins-cases check-bist-mode-bound-cases check-status-order-cases
 
 $(CHECKS_DIR)/netlists/opu_part.v: $(CHECK_PART_DB)
 	@mkdir -p $(@D)
@@ -164,9 +168,12 @@ check-clock-skew-opu_cluster: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
 	done; \
 	test $$failed -eq 0
 
+# a late branch of flip-flops, and balanced flip-flops with a memory clocked ahead of them
 check-clock-skew-cases:
 	$(call expect_check_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(PART_SKEW_LIMIT_PS) SKEW_SDC=$(CHECK_CASES)/skew/late_branch.sdc \
 	  SKEW_TOP=late_branch SKEW_TOP_NETLIST=$(CHECK_CASES)/skew/late_branch.v $(CHECK_STA) scripts/clock_skew.tcl)
+	$(call expect_check_failure,SKEW_CORNER=SS SKEW_LIMIT_PS=$(PART_SKEW_LIMIT_PS) SKEW_SDC=$(CHECK_CASES)/skew/early_memory.sdc \
+	  SKEW_TOP=early_memory SKEW_TOP_NETLIST=$(CHECK_CASES)/skew/early_memory.v $(CHECK_STA) scripts/clock_skew.tcl)
 
 # memory test through the TAP on the netlists of both levels
 .PHONY: check-memory-test check-memory-test-cases
@@ -211,3 +218,62 @@ check-ir-pins-cases:
 	$(call expect_check_failure,IR_SOURCES=$(CHECKS_DIR)/ir_pins/west.sources.toml IR_OUT=$(CHECKS_DIR)/ir_pins/west \
 	  $(ir_pins_command) > $(CHECKS_DIR)/ir_pins/west.log 2>&1)
 	grep "^ir_pins:" $(CHECKS_DIR)/ir_pins/west.log
+
+# bist_mode's bound of two core periods in the memory test mode: from the partition's port, and from the
+# top's mode register through each partition pin, on the partition's timing model and flat
+.PHONY: check-bist-mode-bound check-bist-mode-bound-cases
+bound_part = BOUND_CORNER=SS BOUND_CLOCKS=$(CHECK_CLOCKS) BOUND_SDC=constraints/opu_part.sdc BOUND_TOP=opu_part \
+  BOUND_TOP_NETLIST=$(CHECK_PART_NETLIST) BOUND_TOP_SPEF=$(subst CORNER,SS,$(CHECK_PART_SPEF))
+bound_cluster = BOUND_CORNER=SS BOUND_CLOCKS=$(CHECK_CLOCKS) BOUND_SDC=constraints/opu_cluster.sdc BOUND_TOP=opu_cluster \
+  BOUND_TOP_NETLIST=$(CHECK_CLUSTER_NETLIST) BOUND_TOP_SPEF=$(subst CORNER,SS,$(CHECK_CLUSTER_SPEF))
+bound_model = BOUND_PART_LIB=$(CHECK_PART_LIB)
+bound_flat = BOUND_PART=opu_part BOUND_PART_NETLIST=$(CHECK_PART_NETLIST) BOUND_PART_SPEF=$(subst CORNER,SS,$(CHECK_PART_SPEF))
+
+# $(1) settings, $(2) log name
+bound_session = log=$(CHECKS_DIR)/bist_mode_bound/$(2).log; \
+  $(1) $(CHECK_STA) scripts/bist_mode_bound.tcl > $$log 2>&1 || failed=1; \
+  grep "^bist_mode_bound:" $$log || { echo "bist_mode_bound: no result in $$log"; failed=1; }
+
+check-bist-mode-bound: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bist_mode_bound
+	failed=0; \
+	$(call bound_session,$(bound_part),opu_part); \
+	$(call bound_session,$(bound_cluster) $(bound_model),opu_cluster_model); \
+	$(call bound_session,$(bound_cluster) $(bound_flat),opu_cluster_flat); \
+	test $$failed -eq 0
+
+# bad cases: the partition's old false path from its port, and the top's old case analysis on the mode register
+BOUND_CASES := $(CHECK_CASES)/bist_mode_bound
+
+check-bist-mode-bound-cases: $(CHECK_PART_NETLIST) $(CHECK_CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/bist_mode_bound
+	$(call expect_check_failure,$(bound_part) BOUND_EXTRA_SDC=$(BOUND_CASES)/part_false_path.sdc \
+	  $(CHECK_STA) scripts/bist_mode_bound.tcl > $(CHECKS_DIR)/bist_mode_bound/part_false_path.log 2>&1)
+	grep "^bist_mode_bound:" $(CHECKS_DIR)/bist_mode_bound/part_false_path.log
+	$(call expect_check_failure,$(bound_cluster) $(bound_model) BOUND_EXTRA_SDC=$(BOUND_CASES)/cluster_case_analysis.sdc \
+	  $(CHECK_STA) scripts/bist_mode_bound.tcl > $(CHECKS_DIR)/bist_mode_bound/cluster_case_analysis.log 2>&1)
+	grep "^bist_mode_bound:" $(CHECKS_DIR)/bist_mode_bound/cluster_case_analysis.log
+
+# order of the memory test status in tck: each fail bit final at its synchronizer before done can change
+.PHONY: check-status-order check-status-order-cases
+status_order = ORDER_CLOCKS=$(CHECK_CLOCKS) ORDER_SDC=constraints/opu_cluster.sdc ORDER_TOP=opu_cluster \
+  ORDER_TOP_NETLIST=$(CHECK_CLUSTER_NETLIST) ORDER_PART_LIB=$(CHECK_PART_LIB)
+
+check-status-order: $(CHECK_CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/status_order
+	failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECKS_DIR)/status_order/$$corner.log; \
+	  ORDER_CORNER=$$corner ORDER_TOP_SPEF=$(subst CORNER,$$corner,$(CHECK_CLUSTER_SPEF)) $(status_order) \
+	    $(CHECK_STA) scripts/status_order.tcl > $$log 2>&1 || failed=1; \
+	  grep "^status_order:" $$log || { echo "status_order: no result in $$log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# bad case: the fail bits back on the one-period bound of the crossing
+check-status-order-cases: $(CHECK_CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/status_order
+	$(call expect_check_failure,ORDER_CORNER=SS ORDER_TOP_SPEF=$(subst CORNER,SS,$(CHECK_CLUSTER_SPEF)) $(status_order) \
+	  ORDER_EXTRA_SDC=$(CHECK_CASES)/status_order/fail_bits_one_period.sdc \
+	  $(CHECK_STA) scripts/status_order.tcl > $(CHECKS_DIR)/status_order/one_period.log 2>&1)
+	grep "^status_order:" $(CHECKS_DIR)/status_order/one_period.log
