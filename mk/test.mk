@@ -4,7 +4,7 @@ CI_OUT := $(BUILD_DIR)/ci
 
 .PHONY: test test-model test-flow-scripts test-cases test-function test-flow test-early test-floorplan cases generated-cases
 
-test: test-model test-flow-scripts test-cases test-function test-flow test-early test-floorplan
+test: test-model test-flow-scripts test-cases test-function test-bist-mode-lag test-flow test-early test-floorplan
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -37,6 +37,24 @@ test-cases:
 test-function: generated-cases
 	$(SIGNOFF) run signoff/opu_part.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/opu_part
 	$(SIGNOFF) run signoff/opu_cluster.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/opu_cluster
+
+# bist_mode two cycles late at every partition is past the two-cycle bound in the constraints, so the engines
+# miss the start pulse and the fault bench must fail with the memory test never done; the sign-off runs of both
+# levels hold it one cycle late, at the bound
+LAG_BENCH := $(CI_OUT)/bist_mode_lag
+LAG_BENCH_FILES := $(call design_files,opu_cluster) models/fakeram_256x64.sv models/fakeram7_64x256.sv tb/opu_fault_tb.sv
+
+.PHONY: test-bist-mode-lag
+test-bist-mode-lag:
+	rm -rf $(LAG_BENCH)
+	@mkdir -p $(LAG_BENCH)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module opu_fault_tb -Mdir $(LAG_BENCH)/obj -o opu_fault_tb \
+	  $(LAG_BENCH_FILES) > $(LAG_BENCH)/build.log 2>&1 || { tail -20 $(LAG_BENCH)/build.log; exit 1; }
+	$(LAG_BENCH)/obj/opu_fault_tb +test=memory_faults +bist_mode_lag=2 +period_ns=1.111 > $(LAG_BENCH)/run.log 2>&1 || true
+	@grep -v "^- " $(LAG_BENCH)/run.log | tail -n 4
+	grep -q "^bist_mode held back at 8 partitions" $(LAG_BENCH)/run.log
+	grep -q "memory test not done after" $(LAG_BENCH)/run.log
+	grep -q "^BENCH FAIL" $(LAG_BENCH)/run.log
 
 # the partition through global placement; the stage fails on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an unconnected supply

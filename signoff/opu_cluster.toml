@@ -179,6 +179,12 @@ top = "opu_fault_tb"
 files = ["tb/opu_fault_tb.sv"]
 plusargs = ["+test=memory_faults"]
 
+# the same memory tests with bist_mode one cycle late at every partition, the bound that the constraints give it
+[[extra_bench]]
+top = "opu_fault_tb"
+files = ["tb/opu_fault_tb.sv"]
+plusargs = ["+test=memory_faults +bist_mode_lag=1"]
+
 [[coverage.exclude]]
 module = "opu_fp32_add"
 text = ["end else if (far_flush) begin"]

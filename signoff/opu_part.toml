@@ -61,6 +61,13 @@ top = "opu_part_tb"
 files = ["tb/opu_part_tb.sv"]
 plusargs = ["+test=part_stream"]
 
+# the same run with bist_mode reaching the engine at the edge of the bist_start pulse, the bound that the
+# constraints give it
+[[extra_bench]]
+top = "opu_part_tb"
+files = ["tb/opu_part_tb.sv"]
+plusargs = ["+test=part_stream +bist_mode_lag=1"]
+
 [[coverage.exclude]]
 module = "opu_fp32_add"
 text = ["end else if (far_flush) begin"]

@@ -8,6 +8,7 @@ module opu_fault_tb;
   localparam int MAX_ERRORS = 12;
   localparam int RESET_CYCLES = 4;
   localparam int MAX_POLLS = 60;
+  localparam int LAG_DEPTH = 8;
   localparam int MODE_SETTLE_CYCLES = 8;
   localparam real TCK_HALF_NS = 10.0;
   localparam real WATCHDOG_NS = 40000.0;
@@ -73,6 +74,12 @@ module opu_fault_tb;
   int history_address;
   int history_bit;
   bit history_value;
+
+  // bist_mode held back at the partitions by the modules bound into them, and the cycles in which a partition's
+  // pin and the controller's register differ
+  int bist_mode_lag;
+  int lagged_parts = 0;
+  int lag_cycles = 0;
 
   // traffic after the memory tests: a stream of the main bench's cases, with the history memory's accesses
   // counted and the clock gates watched
@@ -199,8 +206,10 @@ module opu_fault_tb;
     logic [STATUS_BITS-1:0] want;
     bit seen_busy;
     int polls;
+    int lag_start;
 
     want = expected_status();
+    lag_start = lag_cycles;
     tap_ir(IR_BIST_CONTROL);
     tap_dr(1, 64'h1, captured);
     if (captured[0] !== 1'b0) begin
@@ -221,6 +230,7 @@ module opu_fault_tb;
     end while (captured[0] !== 1'b1 && polls < MAX_POLLS);
     if (captured[0] !== 1'b1) begin
       fail($sformatf("%s: memory test not done after %0d polls", label, MAX_POLLS));
+      finish_run();
     end else if (captured[STATUS_BITS-1:0] !== want) begin
       fail($sformatf("%s: BIST_STATUS %03h, expected %03h", label, captured[STATUS_BITS-1:0], want));
     end else begin
@@ -242,6 +252,14 @@ module opu_fault_tb;
     end while (captured[STATUS_BITS-1:0] != '0 && polls < 4);
     if (captured[STATUS_BITS-1:0] !== '0) begin
       fail($sformatf("%s: BIST_STATUS reads %03h after run was cleared", label, captured[STATUS_BITS-1:0]));
+    end
+
+    // the rise and the fall each held back at every lagged partition
+    if (lag_cycles - lag_start != 2 * bist_mode_lag * lagged_parts) begin
+      fail($sformatf("%s: partition bist_mode apart from the controller's in %0d cycles, expected %0d", label,
+                     lag_cycles - lag_start, 2 * bist_mode_lag * lagged_parts));
+    end else if (lagged_parts > 0) begin
+      $display("%s: partition bist_mode apart from the controller's in %0d cycles", label, lag_cycles - lag_start);
     end
   endtask
 
@@ -384,6 +402,12 @@ module opu_fault_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    bist_mode_lag = 0;
+    if ($value$plusargs("bist_mode_lag=%d", bist_mode_lag) && (bist_mode_lag < 0 || bist_mode_lag >= LAG_DEPTH)) begin
+      $display("+bist_mode_lag=%0d is outside 0 to %0d", bist_mode_lag, LAG_DEPTH - 1);
+      $display("BENCH FAIL");
+      $finish;
+    end
 
     // core reset, then the TAP out of reset into Run-Test/Idle
     repeat (RESET_CYCLES) @(posedge clk);
@@ -398,7 +422,13 @@ module opu_fault_tb;
       fail($sformatf("IDCODE read %08h", captured[31:0]));
     end
 
+    if (bist_mode_lag > 0) begin
+      $display("bist_mode held back at %0d partitions by +bist_mode_lag=%0d", lagged_parts, bist_mode_lag);
+    end
+
     if (test_name == "memory_faults") begin
+      memory_test("no faults");
+
       // stuck at 0 in the even partitions, and stuck at 1 in the history memory
       stick_part(0, 0, 0, 0, 0);
       stick_part(2, 1, 255, 63, 0);
@@ -480,6 +510,46 @@ endmodule
 
 bind fakeram_256x64 opu_state_memory_fault u_fault (.clk(clk));
 bind fakeram7_64x256 opu_history_memory_fault u_fault (.clk(clk));
+
+// the constraints give bist_mode two core cycles from the controller's register to every partition, because the
+// engine leaves reset on it and takes bist_start one edge later. With +bist_mode_lag=N each partition's pin is
+// forced to the value that the controller held N cycles before, and the top's own loads keep the register.
+module opu_bist_mode_lag (
+  input logic clk
+);
+
+  int lag;
+  logic [7:0] sent;
+  logic delivered;
+
+  // the force names a variable, because Verilator leaves a pin forced to a continuously assigned net at its first value
+  initial begin
+    lag = 0;
+    sent = '0;
+    delivered = 1'b0;
+    if ($value$plusargs("bist_mode_lag=%d", lag) && lag > 0 && lag < $bits(sent)) begin
+      force opu_part.bist_mode = delivered;
+      opu_fault_tb.lagged_parts++;
+    end else begin
+      lag = 0;
+    end
+  end
+
+  // shifted at the falling edge, so every rising edge samples the value that the controller held lag edges before
+  always @(negedge clk) begin
+    sent = {sent[$bits(sent)-2:0], opu_cluster.bist_mode};
+    delivered = sent[lag];
+  end
+
+  always @(posedge clk) begin
+    if (lag > 0 && opu_part.bist_mode !== opu_cluster.bist_mode) begin
+      opu_fault_tb.lag_cycles++;
+    end
+  end
+
+endmodule
+
+bind opu_part opu_bist_mode_lag u_bist_mode_lag (.clk(clk));
 
 // history memory accesses, counted at the macro model so that netlist runs count them too
 module opu_history_access_count (

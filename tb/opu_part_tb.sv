@@ -126,6 +126,12 @@ module opu_part_tb;
   int reset_arm;
   int discarded_beats;
 
+  // bist_mode as the bench sets it, and the pin that follows it bist_mode_lag cycles later
+  logic bist_mode_sent;
+  logic [7:0] bist_mode_history;
+  int bist_mode_lag;
+  int bist_mode_lead;
+
   // written by the modules bound into the clock gates, so set at declaration
   int gates_watched = 0;
   int gate_openings = 0;
@@ -180,6 +186,9 @@ module opu_part_tb;
     bit accepted;
     bit delivered;
     bit reset_edge;
+
+    bist_mode_history = {bist_mode_history[$bits(bist_mode_history)-2:0], bist_mode_sent};
+    bist_mode = bist_mode_history[bist_mode_lag];
 
     @(negedge clk);
     cycle++;
@@ -381,8 +390,8 @@ module opu_part_tb;
   // March C- at the partition's own test ports, timed from the cycle in which bist_start is high
   task automatic memory_test();
     int waited;
-    bist_mode = 1;
-    repeat (3) tick();
+    bist_mode_sent = 1;
+    repeat (bist_mode_lead) tick();
     bist_start = 1;
     tick();
     bist_start = 0;
@@ -394,7 +403,9 @@ module opu_part_tb;
       tick();
       waited++;
     end
-    if (waited != MARCH_CYCLES) begin
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("bist_done not set %0d cycles after bist_start", waited));
+    end else if (waited != MARCH_CYCLES) begin
       fail($sformatf("bist_done rose %0d cycles after bist_start, not %0d", waited, MARCH_CYCLES));
     end
     if (bist_fail !== 1'b0) begin
@@ -404,9 +415,8 @@ module opu_part_tb;
     if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
       fail("bist_done or bist_fail changed before bist_mode fell");
     end
-    bist_mode = 0;
-    tick();
-    tick();
+    bist_mode_sent = 0;
+    repeat (2 + bist_mode_lag) tick();
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
       fail("bist_done or bist_fail still set after bist_mode fell");
     end
@@ -450,6 +460,8 @@ module opu_part_tb;
     in_data = '0;
     out_ready = 0;
     bist_mode = 0;
+    bist_mode_sent = 0;
+    bist_mode_history = '0;
     bist_start = 0;
     test_mode = 0;
     scan_en = 0;
@@ -500,6 +512,21 @@ module opu_part_tb;
     end
     period_ns = 1.111;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+
+    // the constraints give bist_mode two core cycles from the top's controller, which raises it one cycle ahead
+    // of the bist_start pulse. +bist_mode_lag=N keeps that order and delivers bist_mode N cycles later, so 1 is
+    // the bound, where it meets the pulse. Without it, bist_mode leads the pulse by three cycles.
+    bist_mode_lag = 0;
+    bist_mode_lead = 3;
+    if ($value$plusargs("bist_mode_lag=%d", bist_mode_lag)) begin
+      if (bist_mode_lag < 0 || bist_mode_lag >= $bits(bist_mode_history)) begin
+        $display("+bist_mode_lag=%0d is outside 0 to %0d", bist_mode_lag, $bits(bist_mode_history) - 1);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      bist_mode_lead = 1;
+      $display("bist_mode held back from the controller's order by +bist_mode_lag=%0d", bist_mode_lag);
     end
     random_state = {32'h7F4A7C15, seed} ^ 64'h2545F4914F6CDD1D;
     for (int i = 0; i < MAX_BEATS; i++) begin
