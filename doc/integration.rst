@@ -193,8 +193,9 @@ Clocks
 capture and memory test, and at 10 ns in scan shift, when the chip's test controller selects the shift clock
 outside the cluster. The cluster has no clock mux. ``tck`` runs at 20 ns and clocks only the TAP and the
 synchronizer stages that receive from the core domain. The two clocks meet only at two-stage synchronizers, so
-the chip must treat them as asynchronous. The constraints bound each crossing to one core period and drop its
-hold check.
+the chip must treat them as asynchronous. The constraints bound each crossing to one core period, and the nine
+fail bits of the memory test status to half a period, so that they reach ``tck`` ahead of done, which follows
+them by a core cycle. No crossing has a hold check.
 
 The top's tree is a trunk along the spine that reaches each partition's clock pin earlier than the top's own
 registers by the partition's insertion delay, as the partition's timing model gives it. The figures below are
@@ -216,13 +217,17 @@ flat, over both levels' flip-flops, from the clock port.
      - 848.7 ps
      - 513.7 ps
      - own checks on top-8
-   * - cluster skew over 75,498 flip-flops (limit 100 ps)
-     - 168.2 ps
-     - 85.3 ps
-     - own checks on top-8
    * - ``clk`` to the 33 memory clock pins
      - 672.5 to 761.3 ps
      - 419.9 to 464.0 ps
+     - own checks on top-8
+   * - cluster skew over 75,498 flip-flops
+     - 168.2 ps
+     - 85.3 ps
+     - own checks on top-8
+   * - cluster skew over every sink, the memory clock pins included (limit 100 ps)
+     - 176.2 ps
+     - 93.8 ps
      - own checks on top-8
    * - partition clock pin to its flip-flops, the timing model's shortest and longest tree path (rising edge)
      - 214.0 / 350.9 ps
@@ -537,7 +542,7 @@ figures will be replaced by the next recorded top.
        register. Hold -36.6 ps at FF, and -7.5 ps in ``shift`` at FF.
      - own checks on top-8
    * - cluster skew
-     - 168.2 ps at SS (limit 100 ps)
+     - 176.2 ps at SS over every sink (limit 100 ps), 168.2 ps over the flip-flops alone
      - own checks on top-8
    * - clock slew
      - 154.6 ps at TT on 97 of 9,992 clock pins (limit 60 ps)
