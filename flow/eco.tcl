@@ -3,6 +3,90 @@ source flow/closure.tcl
 stage_hooks 11_eco
 
 load_closure_stage 10_detail_route
+
+# master, place and nets of a cell
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+# the cells as the stage found them
+proc record_cells {} {
+  global cells_before
+  array unset cells_before
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cells_before([$inst getName]) [cell_state $inst]
+  }
+}
+
+# nets on a cell that the ECO swapped, resized, moved, added or removed, or whose pins it connected anew
+proc touched_nets {} {
+  global cells_before
+  array set left [array get cells_before]
+  set counts [dict create swapped 0 resized 0 moved 0 added 0 removed 0 reconnected 0]
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    lassign [cell_state $inst] master location orient nets
+    set changed {}
+    if {![info exists left($name)]} {
+      dict incr counts added
+      set changed $nets
+    } else {
+      lassign $left($name) master_before location_before orient_before nets_before
+      unset left($name)
+      if {$master ne $master_before} {
+        set same_cell [expr {[regsub {_[A-Z]+$} $master {}] eq [regsub {_[A-Z]+$} $master_before {}]}]
+        dict incr counts [expr {$same_cell ? "swapped" : "resized"}]
+        set changed [concat $nets $nets_before]
+      } elseif {$location ne $location_before || $orient ne $orient_before} {
+        dict incr counts moved
+        set changed [concat $nets $nets_before]
+      } else {
+        foreach net $nets net_before $nets_before {
+          if {$net ne $net_before} { lappend changed $net $net_before }
+        }
+        if {[llength $changed]} { dict incr counts reconnected }
+      }
+    }
+    foreach net $changed {
+      if {$net ne ""} { dict set touched $net 1 }
+    }
+  }
+  foreach name [array names left] {
+    dict incr counts removed
+    foreach net [lindex $left($name) 3] {
+      if {$net ne ""} { dict set touched $net 1 }
+    }
+  }
+  puts "detailed_route: cells [join [lmap {kind count} $counts { list $kind $count }] {, }]"
+  return [dict keys $touched]
+}
+
+# the route keeps the wiring of the nets that the ECO left alone and removes it from the nets on changed cells,
+# because the router computes pin access again and a wire kept on a swapped or moved cell can end where there is
+# no longer an access point (DRT-1231: top-6 on a scan input beside a new hold buffer, and the partition on a
+# flop's scan input after 21 swaps and hold repair)
+proc remove_touched_wires {} {
+  set block [ord::get_db_block]
+  set touched [touched_nets]
+  set cleared 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  puts "detailed_route: wires of $cleared of [llength $touched] touched nets removed"
+}
+
+record_cells
 hook start
 
 # timing from the extracted routing at each corner, extracted in a session of its own from the database
@@ -111,6 +195,7 @@ if {$setup_now < 0 || $hold_now < 0 || $shared_ties} {
   }
   detailed_placement
   global_route -end_incremental -allow_congestion
+  remove_touched_wires
   # the router is most of the stage, so it gets eight threads, as in the detailed-routing stage
   set_thread_count 8
   detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1

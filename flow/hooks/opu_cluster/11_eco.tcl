@@ -102,90 +102,11 @@ if {![llength [info commands resizer_repair_design]]} {
   }
 }
 
-# master, place and nets of a cell
-proc cell_state {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-}
-
-# the cells as the stage found them
-proc hook_start {} {
-  global cells_before
-  array unset cells_before
-  foreach inst [[ord::get_db_block] getInsts] {
-    set cells_before([$inst getName]) [cell_state $inst]
-  }
-}
-
-# nets on a cell that the ECO swapped, resized, moved, added or removed, or whose pins it connected anew
-proc touched_nets {} {
-  global cells_before
-  array set left [array get cells_before]
-  set counts [dict create swapped 0 resized 0 moved 0 added 0 removed 0 reconnected 0]
-  set touched [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    lassign [cell_state $inst] master location orient nets
-    set changed {}
-    if {![info exists left($name)]} {
-      dict incr counts added
-      set changed $nets
-    } else {
-      lassign $left($name) master_before location_before orient_before nets_before
-      unset left($name)
-      if {$master ne $master_before} {
-        set same_cell [expr {[regsub {_[A-Z]+$} $master {}] eq [regsub {_[A-Z]+$} $master_before {}]}]
-        dict incr counts [expr {$same_cell ? "swapped" : "resized"}]
-        set changed [concat $nets $nets_before]
-      } elseif {$location ne $location_before || $orient ne $orient_before} {
-        dict incr counts moved
-        set changed [concat $nets $nets_before]
-      } else {
-        foreach net $nets net_before $nets_before {
-          if {$net ne $net_before} { lappend changed $net $net_before }
-        }
-        if {[llength $changed]} { dict incr counts reconnected }
-      }
-    }
-    foreach net $changed {
-      if {$net ne ""} { dict set touched $net 1 }
-    }
-  }
-  foreach name [array names left] {
-    dict incr counts removed
-    foreach net [lindex $left($name) 3] {
-      if {$net ne ""} { dict set touched $net 1 }
-    }
-  }
-  puts "detailed_route: cells [join [lmap {kind count} $counts { list $kind $count }] {, }]"
-  return [dict keys $touched]
-}
-
-# the ECO's route keeps the wiring of the nets that the ECO left alone and removes it from the nets on changed
-# cells, because the router computes pin access again and a wire kept on a swapped or moved cell can end where
-# there is no longer an access point (top-6 kept every wire and stopped in its third iteration with DRT-1231 on
-# a scan input beside a new hold buffer); twelve threads, pinned so that the run repeats, and the route ends after
-# the detailed-routing stage's ten iterations
+# the ECO's route at the top gets twelve threads, pinned so that the run repeats, and ends after the
+# detailed-routing stage's ten iterations
 if {![llength [info commands router_detailed_route]]} {
   rename detailed_route router_detailed_route
   proc detailed_route {args} {
-    set block [ord::get_db_block]
-    set touched [touched_nets]
-    set cleared 0
-    foreach name $touched {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-    puts "detailed_route: wires of $cleared of [llength $touched] touched nets removed"
-
     set_thread_count 12
     set index [lsearch -exact $args -droute_end_iter]
     if {$index >= 0} { set args [lreplace $args $index [expr {$index + 1}]] }
