@@ -23,19 +23,41 @@ proc record_cells {} {
   }
 }
 
-# nets on a cell that the ECO swapped, resized, moved, added or removed, or whose pins it connected anew
+# cells within reach of a box (dbu): a changed cell also changes the pin access of the cells that abut it
+proc cells_near {buckets bucket_size box} {
+  lassign $box x_low y_low x_high y_high
+  set found {}
+  for {set bx [expr {$x_low / $bucket_size}]} {$bx <= $x_high / $bucket_size} {incr bx} {
+    for {set by [expr {$y_low / $bucket_size}]} {$by <= $y_high / $bucket_size} {incr by} {
+      if {![dict exists $buckets $bx,$by]} continue
+      foreach inst [dict get $buckets $bx,$by] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x_low || [$other xMin] > $x_high || [$other yMax] < $y_low || [$other yMin] > $y_high} continue
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# nets on a cell that the ECO swapped, resized, moved, added or removed, or whose pins it connected anew, and
+# the signal nets of the cells beside a swapped, resized, moved, added or removed cell
 proc touched_nets {} {
   global cells_before
   array set left [array get cells_before]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set counts [dict create swapped 0 resized 0 moved 0 added 0 removed 0 reconnected 0]
   set touched [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     lassign [cell_state $inst] master location orient nets
     set changed {}
     if {![info exists left($name)]} {
       dict incr counts added
       set changed $nets
+      lappend changed_boxes [$inst getBBox]
     } else {
       lassign $left($name) master_before location_before orient_before nets_before
       unset left($name)
@@ -43,9 +65,11 @@ proc touched_nets {} {
         set same_cell [expr {[regsub {_[A-Z]+$} $master {}] eq [regsub {_[A-Z]+$} $master_before {}]}]
         dict incr counts [expr {$same_cell ? "swapped" : "resized"}]
         set changed [concat $nets $nets_before]
+        lappend changed_boxes [$inst getBBox]
       } elseif {$location ne $location_before || $orient ne $orient_before} {
         dict incr counts moved
         set changed [concat $nets $nets_before]
+        lappend changed_boxes [$inst getBBox]
       } else {
         foreach net $nets net_before $nets_before {
           if {$net ne $net_before} { lappend changed $net $net_before }
@@ -63,14 +87,41 @@ proc touched_nets {} {
       if {$net ne ""} { dict set touched $net 1 }
     }
   }
-  puts "detailed_route: cells [join [lmap {kind count} $counts { list $kind $count }] {, }]"
+
+  # neighbours: one micron to either side in the row, and the rows above and below
+  set bucket_size [expr {5 * $dbu}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
+  }
+  set reach_x [expr {$dbu + $bucket_size}]
+  set reach_y [expr {round(0.3 * $dbu)}]
+  set neighbours [dict create]
+  foreach box $changed_boxes {
+    set query [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y - $bucket_size}] \
+      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $reach_y}]]
+    foreach inst [cells_near $buckets $bucket_size $query] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $dbu || [$other xMin] > [$box xMax] + $dbu} continue
+      if {[$other yMax] < [$box yMin] - $reach_y || [$other yMin] > [$box yMax] + $reach_y} continue
+      dict set neighbours [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  puts "detailed_route: cells [join [lmap {kind count} $counts { list $kind $count }] {, }], [dict size $neighbours] cells beside them"
   return [dict keys $touched]
 }
 
 # the route keeps the wiring of the nets that the ECO left alone and removes it from the nets on changed cells,
 # because the router computes pin access again and a wire kept on a swapped or moved cell can end where there is
-# no longer an access point (DRT-1231: top-6 on a scan input beside a new hold buffer, and the partition on a
-# flop's scan input after 21 swaps and hold repair)
+# no longer an access point, on the changed cell or on one beside it (DRT-1231: top-6 on a scan input beside a new
+# hold buffer, and the partition twice on the same flop's scan input, whose net no changed cell touches)
 proc remove_touched_wires {} {
   set block [ord::get_db_block]
   set touched [touched_nets]
@@ -196,8 +247,8 @@ if {$setup_now < 0 || $hold_now < 0 || $shared_ties} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   remove_touched_wires
-  # the router is most of the stage, so it gets eight threads, as in the detailed-routing stage
-  set_thread_count 8
+  # the router is most of the stage and nothing runs beside it, so it gets fourteen of the fifteen cores
+  set_thread_count 14
   detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
   unblock_free_bands $band_blockages
   set rerouted 1
