@@ -676,6 +676,33 @@ measured before the clock tree and routing.
      - 
      - 
      - passed in 3,348 s
+   * - route-5
+     - opu_part
+     - routed, ECO stage skipped (its route stopped three times with DRT-1231), GDS, views; whole sign-off run, SIGNOFF FAIL
+     - -0.4 (sign-off, one endpoint)
+     - -0.4
+     - +7.7 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - memory clocks balanced and bist_mode bounded; 70,884 cells at synthesis; IR 0.48 %, 56.5 mW; fails slack and electrical (one shared tie net), both the ECO's; own checks: skew over every sink 70.9 / 47.1 ps (SS / FF, 118.2 ps at SS on the tree stage before the balancing), SLVT 5.28 %, 8 chains shift, bist_mode bound 317 paths at two periods
+   * - top-10 early-view trial
+     - opu_cluster
+     - detailed placement, stopped by hand in the stage's congestion estimate after 33 of its 50 extra global-route iterations (1 h 45 min): the stream-stage RTL with the new bist_mode and status constraints, on the early views of route-5's placement (not a record)
+     - -604.1 placed (global placement)
+     - -39,263.7
+     - not run
+     - not reached
+     - not run
+     - 74.5% at global placement
+   * - CI on c03d755
+     - all
+     - .ci/run on a clean clone with an empty HOME (memory clock balancing, the bist_mode and status bounds with their checks, the bist_mode lag benches), beside route-5's detailed route and top-10
+     -
+     -
+     -
+     -
+     -
+     - passed in 3,513 s
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

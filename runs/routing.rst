@@ -272,3 +272,120 @@ CHECK_PART_SPEF=build/opu_part/final_CORNER.spef check-slvt-opu_part check-scan-
 check-clock-skew-opu_part``, each SPEF linked by corner): SLVT 5.34% of 79,521 standard cells (limit 28%), scan
 shift through all 8 chains of 1,025 to 1,026 flops (64 bits compared each, none wrong), skew 69.0 ps at SS
 (8,206 flip-flops, latest 375.5 ps) and 38.0 ps at FF (limit 80 ps), the same figures as route-3's.
+
+route-5: memory clocks balanced, bist_mode bounded
+==================================================
+
+The partition was built again from synthesis (70,888 cells with the macros) with three changes: the memory clock pins are
+balanced into the flip-flops' window after the tree, the flow's false path from ``bist_mode`` is a two-cycle
+multicycle (and the ``bist`` mode leaves ``bist_mode`` free), and the ECO removes the wires of the nets on the
+cells it changed before its route.
+
+Memory clocks. The tree stage hangs each memory clock pin on a buffer of its own, a sibling of the nearest
+ungated leaf buffer, which for these memories lies 62 to 148 um away. That buffer drives one pin, so the memories
+led the flops. On the tree stage as committed before the change (same synthesis and placement), with the tree's
+M5 wire estimate written as SPEF and the skew check counting every sink::
+
+    clock_skew: 8206 flip-flops from 326.1 to 391.6 ps
+    clock_skew: 4 memory clock pins from 273.4 to 306.8 ps
+    clock_skew: opu_part, corner SS: 8210 sinks (8206 flip-flops, 4 memories), skew 118.2 ps (limit 80 ps) MISSED
+
+The stage now adds a BUFx4 in front of a memory clock pin until it arrives at least 10 ps after the earliest flop,
+on the same M5 estimate (with the platform's clock wires the memories read about 100 ps later and no buffer would
+have been added). Each memory took one::
+
+    clock: u_banks.g_ram.u_ram0.u_macro/clk from 320.7 to 363.9 ps with 1 buffers (flip-flops 342.2 to 420.7 ps)
+
+.. list-table:: Skew over every sink, scripts/clock_skew.tcl (limit 80 ps)
+   :header-rows: 1
+
+   * - database
+     - SS
+     - FF
+     - memory clock pins at SS
+   * - tree stage before the change (M5 estimate)
+     - 118.2 ps
+     - 52.2 ps
+     - 273.4 to 306.8 ps, flops from 326.1
+   * - route-5 tree stage (M5 estimate)
+     - 74.8 ps
+     - 51.5 ps
+     - 342.8 to 352.3 ps, flops 325.9 to 400.7
+   * - route-5 detailed route (extracted)
+     - 70.9 ps
+     - 47.1 ps
+     - 317.3 to 332.9 ps, flops 309.4 to 380.3
+
+Timing through the stages (flow's mode, SS and FF together; the stage figure of skew counts every sink, with
+the 5% late derate and the worst of both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - skew
+   * - global placement
+     - +39.0 ps
+     -
+     -
+   * - detailed placement
+     - +34.2 ps
+     -
+     -
+   * - clock tree
+     - +10.7 ps
+     - +14.1 ps
+     - 78.5 ps
+   * - global route (overflow 0)
+     - -37.6 ps
+     - +10.6 ps
+     - 80.4 ps
+   * - detailed route (0 markers)
+     - +107.7 ps
+     - -39.3 ps
+     - 84.3 ps
+   * - ECO, extracted routing as found
+     - -0.4 ps
+     - +6.9 ps
+     -
+
+bist_mode. The flow's false path from ``bist_mode`` is replaced by a multicycle of two core cycles (setup 2,
+hold 1) in every mode but the views, and the ``bist`` mode leaves ``bist_mode`` free. On the placed partition
+the own check (scripts/bist_mode_bound.tcl) finds 317 setup paths from the port, 19 into the engine and 296
+into memory inputs, all over two periods, worst slack 1,116.1 ps; with the committed constraints before the
+change it finds none.
+
+ECO. The first ECO (21 cells swapped to SLVT, two shared tie nets split, hold repair: 79 cells added, 3 moved, 2
+removed) kept every wire, and its route stopped in the third iteration with DRT-1231 on
+u_update_lane0.first_moment_back[3][78]'s scan input. With the wires of the 134 touched nets removed (45 had
+wires) it stopped on the same pin in the same iteration; that pin's net is on no changed cell. With the signal nets of
+the 671 cells beside the changed ones laid again as well (1,061 of 1,150 touched nets had wires; 1,814 violations
+after the first iteration on fourteen threads) it stopped on the same pin once more, again in the third
+iteration. The cause is not found. route-5 was then taken to final and GDS with the ECO stage skipped
+(``ECO_SKIP_LEVELS=opu_part``), as top-8 was, so that the mends could be judged on a whole layout.
+
+Final and sign-off, ECO skipped. On the final database the own checks read (limit 80 ps)::
+
+    clock_skew: 4 memory clock pins from 317.3 to 332.9 ps
+    clock_skew: opu_part, corner SS: 8210 sinks (8206 flip-flops, 4 memories), skew 70.9 ps (limit 80 ps) MET
+    clock_skew: opu_part, corner FF: 8210 sinks (8206 flip-flops, 4 memories), skew 47.1 ps (limit 80 ps) MET
+    bist_mode_bound: opu_part: 317 setup paths, 19 to engine registers, 296 to memory inputs, 0 unconstrained, 0 not over two periods, 0 loads without a timed path
+    bist_mode_bound: worst path from bist_mode to u_banks.g_ram.u_ram0.u_macro/wd_in[7], over 2222.0 ps, required 2439.4 ps, slack 805.9 ps
+
+``signoff run signoff/opu_part.toml --record -j 10`` (signoff 1.6d, 40 min beside the views and the top's first
+stages) gave SIGNOFF FAIL with 26 checks passed, LVS, DRC, IR (0.48%), power (56.5 mW), mutants (27 of 30, control
+17 of 20) and coverage among them, and two failed, both misses that the skipped ECO mends:
+
+- slack: setup -0.4 ps at SS in ``func``, ``capture`` and ``bist``, one endpoint,
+  u_norm_lane0.select_bypass to u_norm_lane0.u_add.stage_near_difference[23]. The ECO's first step swaps the
+  cells of failing paths to SLVT (21 cells in each attempt above); no attempt finished, so the swaps were not
+  timed. Hold is +7.7 ps at FF.
+- electrical: 1.69 ns and 1.57 ns of slew at u_egress.out_data[15] and u_norm_lane0.square_stage[21], two of the
+  four loads of one TIELOx1 net (_065371_), which the ECO gives a tie cell each.
+
+The ``bist`` mode times ``bist_mode`` over two cycles with the other paths, and the exceptions, constraints and
+clocks checks pass with the multicycle and its written reason. The other own checks on the final database: SLVT
+5.28% of 80,305 standard cells (limit 28%), scan shift through all 8 chains of 1,025 to 1,026 flops (64 bits
+compared each, none wrong).
