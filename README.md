@@ -28,7 +28,7 @@ comes from the analysis joining each partition at the middle of its pin straps; 
 the top's vias on those pins reads 0.74% VDD and 0.88% VSS (scripts/ir_pins.tcl, signoff/pending, tool row).
 The RTL was frozen at commit e3f94d5; one change of the top's divider followed (RTL freeze).
 
-![routed partition (route-5, ECO stage skipped)](runs/opu_part_routed.png)
+![routed partition (route-5, ECO stage skipped)](runs/opu_part_routed_route5.png)
 
 ![placed top (top-4, history memory under column 1), M7 to M9 hidden](runs/opu_cluster_placed.png)
 
