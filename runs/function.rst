@@ -198,3 +198,34 @@ no.  change                                                     why no port diff
 
 The bar of 26 stays missed (pending list). The bench's own runs took 44.6 s together in the probe, above the
 40 s that the command's help asks for.
+
+bist_mode one and two cycles late
+=================================
+
+The constraints give the paths from the controller's ``bist_mode`` register to the partitions two core cycles.
+The fault bench forces each partition's ``bist_mode`` pin to the controller's value N cycles earlier
+(``+bist_mode_lag=N``) and counts the cycles in which the pins differ from the controller (2 x N x 8 per test).
+The partition bench delivers ``bist_mode`` N cycles after the controller's order. Verilator 5.046, at commit
+c03d755:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - N = 0
+     - N = 1
+     - N = 2
+   * - top, ``+test=memory_faults``
+     - pass: BIST_STATUS 001, 157, 2a9
+     - pass: the same three, pins apart from the controller in 16 cycles a test
+     - fail: "no faults: memory test not done after 60 polls"
+   * - partition, ``+test=part_stream``
+     - pass: bist_done 2,562 cycles after bist_start
+     - pass: the same
+     - fail: "bist_done not set 2578 cycles after bist_start"
+
+With the force line removed, the count check failed ("apart ... in 0 cycles, expected 16"). Both sign-off
+configurations run N = 1 as an extra bench, and ``make test`` passes only if N = 2 fails for that reason. The
+top's flat mutant build has no partition instance, so the lag is not applied there. The partition's own
+sign-off run of route-5 gave mutants 27 of 30 and control 17 of 20, against 28 and 19 in route-3's record, with
+the same RTL; the cause of the change was not examined.

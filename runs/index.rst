@@ -676,6 +676,33 @@ measured before the clock tree and routing.
      - 
      - 
      - passed in 3,348 s
+   * - route-5 tree before the memory balancing
+     - opu_part
+     - clock tree, on the flow of 043754a with route-5's synthesis (a scratch folder); the tree's M5 estimate written as SPEF and read by the new skew check
+     - +12.2 (stage)
+     - 0
+     - 
+     - not run
+     - not run
+     - skew over every sink 118.2 ps at SS (memories 273.4 to 306.8 ps, flops 326.1 to 391.6 ps), 52.2 ps at FF: the check fails before the mend
+   * - bist_mode lag benches
+     - both
+     - top fault bench and partition bench with bist_mode 0, 1 and 2 cycles late at the partitions (c03d755)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 and 1 pass with the same status, 2 fails (memory test never done)
+   * - memory test bounds on the top's synthesis
+     - opu_cluster
+     - check-bist-mode-bound and check-status-order on the synthesized top, ideal clocks, partition as route-5's early model and flat (158082e)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bist_mode: 8 pins, 2,536 flat endpoints at two periods; status margin 580.4 ps (SS) against 37.8 ps; both fail on the constraints before the change
    * - route-5
      - opu_part
      - routed, ECO stage skipped (its route stopped three times with DRT-1231), GDS, views; whole sign-off run, SIGNOFF FAIL

@@ -61,9 +61,9 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | memory test through the TAP | passes | passes on top-8's final netlists (33 memories); failed on top-1's, whose history memory the tree had hung on the test clock | own checks on top-8, 70fc66e (flat timing script 46cb465); top-1, b69f3e3 |
 | DRC, LVS | clean | partition clean (route-5's record, and route-3's); top-8: LVS passes, DRC on 574 windows has no judged marker (526,608 markers of rules that stock blocks break too), and the router's check finds 9 shorts of one net at u_part7's west edge, **open** | route-5 recorded, 02c6d2b; route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
 | fabric input / output delay | 555 / 500 ps | constrained; top-8's record: port registers within the budget against the mean clock arrival in every mode, output setup -117.5 ps on fab_out_data[191] (156 of 675 outputs), input hold -44.9 ps at FF on fab_in_data[576], **open** | CI, d244d29; top-8 routed and recorded, 70fc66e |
-| norm-to-clip latency | at most 60 cycles | 45 in the top bench on the stream-stage RTL (5af8360, not a record); 44 in the records | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
-| throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
-| coverage | 90% lines and branches | partition 100% / 100%; top 100% / 99.5% (1,382 of 1,382 lines, 580 of 583 branches, top-8's record) | route-3, ec5c585; function.rst, 8cdd54c; top-8 routed and recorded, 70fc66e |
+| norm-to-clip latency | at most 60 cycles | 45 in route-5's record (partition bench) and in the top bench on the stream-stage RTL (5af8360, not a record); 44 in route-3's and top-8's records | route-5 recorded, 02c6d2b; route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
+| throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-5 recorded, 02c6d2b; route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
+| coverage | 90% lines and branches | partition 100% / 100% (837 lines, 313 branches, route-5's record); top 100% / 99.5% (1,382 of 1,382 lines, 580 of 583 branches, top-8's record) | route-5 recorded, 02c6d2b; route-3, ec5c585; function.rst, 8cdd54c; top-8 routed and recorded, 70fc66e |
 | mutants | 26 of 30, 14 of 20 control | partition 27 / 17 in route-5's record (28 / 19 in route-3's; the cause of the change is not examined); top 24 / 14 on the stream-stage RTL with the new checks (top mutants on the stream-stage RTL, 91dde62, not a record); top 23 / 14 in top-8's record (76.7%, control 70.0%), **open** (all draw) | route-5 recorded, 02c6d2b; route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43; top-8 routed and recorded, 70fc66e |
 | cells per partition | estimated 28,000; planned about 71,000 at one lane (specification, Sizing) | 70,884 at synthesis (66,760 without buffers and ties, sign-off); the size check passes | route-3, ec5c585 |
 | cells, top | estimated 16,000; planned about 33,000, and 38,000 to 42,000 with the stream stage (specification, Sizing) | 42,143 at synthesis with the stream stage; 32,819 in top-8's record, where the size check passes | top-9 placed, 5af8360; top-8 routed and recorded, 70fc66e |
