@@ -137,6 +137,61 @@ proc remove_touched_wires {} {
   puts "detailed_route: wires of $cleared of [llength $touched] touched nets removed"
 }
 
+# the route runs in sessions of its own (flow/eco_route.tcl) from the placed ECO, and first removes the wires
+# that flow/eco_contacts.py finds touching a pin across a box edge of the router's first iterations from the
+# pin's access point, on which the route would stop with DRT-1231 (a pin without an access point): route-5's
+# ECO stopped so three times in its third iteration, on one flop's scan input whose net no changed cell
+# touches. Should the route stop with DRT-1231 all the same, the named pin's net and the other signal nets of its
+# cell lose their wires too and the route runs again from the placed ECO, up to four times; any other stop
+# ends the stage.
+proc route_eco {} {
+  global results reports
+  set placed $results/11_eco_placed.odb
+  write_db $placed
+  set contacts $results/11_eco_contacts.txt
+  exec openroad -no_init -no_splash -exit -python flow/eco_contacts.py $placed $contacts >@ stdout 2>@ stderr
+  set channel [open $contacts]
+  set cleared [split [string trim [read $channel]] \n]
+  close $channel
+  set block [ord::get_db_block]
+  set clear_file $results/11_eco_clear.txt
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set channel [open $clear_file w]
+    puts $channel [join $cleared \n]
+    close $channel
+    set log $results/logs/11_eco_route_$attempt.log
+    set failed [catch {exec env FLOW_ECO_PLACED=$placed FLOW_ECO_ROUTED=$results/11_eco_rerouted.odb \
+      FLOW_ECO_DRC=$reports/11_eco_drc.rpt FLOW_ECO_CLEAR_FILE=$clear_file \
+      openroad -no_init -no_splash -exit flow/eco_route.tcl |& tee $log >@ stdout} message]
+    if {!$failed} {
+      puts "eco: routed in attempt $attempt with the wires of [llength $cleared] kept nets removed"
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\]? Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: the route stopped ($message), see $log"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "eco: the route stopped on $pin, a pin of no cell" }
+    set added 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set named [expr {[[$iterm getMTerm] getName] eq [string range $pin [expr {$slash + 1}] end]}]
+      if {!$named && [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+      if {[$net getName] in $cleared} continue
+      lappend cleared [$net getName]
+      incr added
+    }
+    if {!$added} { error "eco: the route stopped again on $pin, whose nets were already cleared" }
+    puts "eco: attempt $attempt stopped with DRT-1231 on $pin; the wires of $added nets on its cell are removed"
+  }
+  error "eco: the route stopped in each of four attempts"
+}
+
 record_cells
 hook start
 
@@ -247,14 +302,11 @@ if {$setup_now < 0 || $hold_now < 0 || $shared_ties} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   remove_touched_wires
-  # the router is most of the stage and nothing runs beside it, so it gets fourteen of the fifteen cores
-  set_thread_count 14
-  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
   unblock_free_bands $band_blockages
+  route_eco
   set rerouted 1
 }
 if {$rerouted} {
-  write_db $results/11_eco_rerouted.odb
   extract_corners $results/11_eco_rerouted.odb
 }
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -262,5 +314,10 @@ set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: after the ECO setup WNS %.1f ps, hold WNS %.1f ps" $setup_after $hold_after]
 
 hook end
-save_stage 11_eco
+if {$rerouted} {
+  # this session holds the placed ECO without its new wires; the routed database is the stage's result
+  file copy -force $results/11_eco_rerouted.odb $results/11_eco.odb
+} else {
+  save_stage 11_eco
+}
 report_result 11_eco [dict create "swapped" $swapped rerouted $rerouted "DRC markers" [count_markers $reports/11_eco_drc.rpt]]
