@@ -234,8 +234,21 @@ if {$setup_before < 0 || $hold_before < 0 || $shared_ties} {
   global_route -allow_congestion
 }
 
-# setup misses: cells on the failing paths move to the fastest flavour of the same cell, whose layout has the
-# same outline and pins, so the wiring stands (the resizer's own swaps also resized cells, which then overlapped)
+# a cell that drives a clock net: a path's pins run from the clock's source, and a faster clock buffer or gate on
+# the launch side moves every flop under it (route-5's first routed ECO swapped the lane's gate and leaf buffer,
+# and the skew over every sink went from 70.9 to 92.9 ps at SS)
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# setup misses: cells on the data part of the failing paths move to the fastest flavour of the same cell, whose
+# layout has the same outline and pins, so the wiring stands (the resizer's own swaps also resized cells, which
+# then overlapped); the clock tree is left as built
 proc swap_failing_paths {flavour} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -247,7 +260,7 @@ proc swap_failing_paths {flavour} {
         # ports on the path have no cell
         if {[catch {get_full_name [get_cells -of_objects $pin]} cell_name]} continue
         set inst [$block findInst $cell_name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [drives_clock $inst]} continue
         set name [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
         set faster [$db findMaster $stem$flavour]
