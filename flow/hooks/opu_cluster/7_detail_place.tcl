@@ -184,3 +184,14 @@ proc hook_start {} {
   foreach inst $held { $inst setPlacementStatus PLACED }
   estimate_parasitics -placement
 }
+
+# the stage ends with a congestion estimate, a global route that is not kept; on top-10 it was still removing
+# overflow after 33 of its 50 extra iterations (1 h 17 min), so at the top it stops after ten and reports the
+# overflow that is left, which the global-route stage then works on with its own iterations
+if {![llength [info commands router_global_route]]} {
+  rename global_route router_global_route
+  proc global_route {args} {
+    puts "global_route: congestion estimate with at most ten extra iterations"
+    router_global_route -congestion_iterations 10 {*}$args
+  }
+}
