@@ -730,6 +730,42 @@ measured before the clock tree and routing.
      -
      -
      - passed in 3,513 s
+   * - CI on 6e02a41
+     - all
+     - .ci/run on a clean checkout of main at the previous landing, run by the CI service
+     -
+     -
+     -
+     -
+     -
+     - passed in 2,932 s
+   * - route-5 ECO, first routed (clock cells swapped)
+     - opu_part
+     - ECO stage with the access-point contacts cleared (c9cafe5), final, GDS, views (not a record)
+     - +16.0 (flow)
+     - 0
+     - +2.5 (flow)
+     - 0
+     - 0 (router)
+     - routed in the first attempt with 15,448 wires cleared; 21 cells swapped, six of them clock cells (root buffers, the lane's gate and leaf buffer): skew over every sink 92.9 ps at SS, MISSED
+   * - route-5 ECO
+     - opu_part
+     - ECO stage (flow 0e0e7da: contacts cleared, data-path swaps only), final, GDS, views; whole sign-off run, SIGNOFF PASS
+     - +16.0 (sign-off)
+     - 0
+     - +8.5 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 10 cells swapped to SLVT, 79 tie cells for the two shared ones, 15,562 kept wires cleared, routed in the first attempt; IR 0.48 %, 56.5 mW, mutants 28 / 19, coverage 100.0 / 99.0 %; own checks: skew over every sink 69.0 / 45.8 ps (SS / FF), SLVT 5.28 %, 8 chains shift, bist_mode bound slack 808.6 ps
+   * - top-11
+     - opu_cluster
+     - clock tree (scratch folder, flow of e0b1f79): the stream-stage RTL on route-5's routed views; the own checks with the tree's M5 estimate and route-5's ECO final flat (not a record)
+     - -275.5 (stage)
+     - -43,874.8
+     - -77.3 (stage)
+     - 6,655 at placement (estimate after 10 extra iterations)
+     - not run
+     - cluster skew over every sink 179.0 / 131.8 ps (SS / FF), MISSED; bist_mode 8 pins, slack 778.4 ps (model), 779.5 ps (flat); status order margin 396.9 / 470.2 ps
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

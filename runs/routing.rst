@@ -389,3 +389,74 @@ The ``bist`` mode times ``bist_mode`` over two cycles with the other paths, and 
 clocks checks pass with the multicycle and its written reason. The other own checks on the final database: SLVT
 5.28% of 80,305 standard cells (limit 28%), scan shift through all 8 chains of 1,025 to 1,026 flops (64 bits
 compared each, none wrong).
+
+route-5's ECO: the route finishes
+=================================
+
+The ECO stage ran again on route-5's detailed route (same synthesis, placement, tree and first route), with two
+changes to the stage (c9cafe5, 0e0e7da).
+
+Why the ECO's route stopped. Both scan inputs that stopped it (u_update_lane0.first_moment_back[3][78] and, once
+that net was cleared, u_ingress.g_bank[0].bias_correction1[5]) belong to SDFHx1 flops in the same column, at
+x = 124.254 um. Their SI pin has an M2 bar from 124.721 to 124.844 um with its preferred access point at
+124.749 um, and the first route left their M2 wire touching the bar from 124.821 um eastwards. The global-route
+cells are 0.570 um wide, and the cell line at 124.830 um (index 219, 2 modulo 7) is where the boxes of the
+router's third iteration (seven cells, shifted by five) start. The box east of that line holds part of the wire's
+touch and none of the pin's access points, and the router stops there with DRT-1231. The first route never met
+this, since its third iteration ran before its later iterations moved the wires to where they end.
+
+Changes:
+
+- flow/eco_contacts.py reads the routed database's global-route grid and access points, and lists every net whose
+  wire touches a pin across a box edge of the router's first three iterations from the pin's preferred access
+  point. It listed both nets above, among 15,562 (of 80,549 wired nets, 410 of them clock nets) on this ECO.
+- The route runs in a session of its own (flow/eco_route.tcl) from the placed ECO, after removing those wires.
+  After a DRT-1231 stop the stage clears the named pin's cell and routes again, up to four times.
+- The SLVT swaps take only cells that drive no clock net. The first routed ECO with these changes (not
+  recorded) swapped 21 cells. Six were clock cells: the root buffers, the normalization lane's clock gate and
+  its leaf buffer. The lane's flops then came 28 ps early, and the skew over every sink on that final read 92.9 ps
+  at SS (MISSED). The swaps now leave the tree as built.
+
+The recorded ECO (``make opu_part``, commit 0e0e7da for the flow)::
+
+    eco: routed setup WNS -0.4 ps, hold WNS 6.9 ps
+    eco: 2 tie nets with more than one load
+    eco: 10 cells swapped to the SLVT flavour
+    detailed_route: cells swapped 10, resized 0, moved 3, added 79, removed 2, reconnected 7, 420 cells beside them
+    eco contacts: 38755 pins cut by a box edge, 15562 nets whose wire touches a pin on the far side of an edge from its access point
+    eco: routed in attempt 1 with the wires of 15562 kept nets removed
+    11_eco: setup WNS 16.0 ps, TNS 0.0 ps, hold WNS 7.4 ps, skew 72.4 ps, cell area 13354 um2, utilization 56.0 %, swapped 10, rerouted 1, DRC markers 0
+
+The 79 added cells are the tie cells that replace the two shared ones (76 TIELOx1, 3 TIEHIx1). Hold needed no
+repair. The route took 45 minutes on fourteen threads: 18,453 violations after its first iteration, 0 at the
+end. The own checks on the final database (limit 80 ps)::
+
+    clock_skew: 8206 flip-flops from 310.8 to 379.7 ps
+    clock_skew: 4 memory clock pins from 315.9 to 334.0 ps
+    clock_skew: opu_part, corner SS: 8210 sinks (8206 flip-flops, 4 memories), skew 69.0 ps (limit 80 ps) MET
+    clock_skew: 8206 flip-flops from 180.5 to 226.3 ps
+    clock_skew: 4 memory clock pins from 191.7 to 196.8 ps
+    clock_skew: opu_part, corner FF: 8210 sinks (8206 flip-flops, 4 memories), skew 45.8 ps (limit 80 ps) MET
+
+On the same final the other own checks read: SLVT 5.28% of 80,382 standard cells (limit 28%), and the scan shift
+passes through all 8 chains of 1,025 to 1,026 flops (64 bits compared each, none wrong). check-bist-mode-bound
+reads 317 paths from ``bist_mode``, all over two periods, worst slack 808.6 ps at SS.
+
+The three rows that route-5's misses had opened in signoff/pending were removed before the recorded run. A
+first start with them still in reported "nothing fails under the pending row opu_part:slack: remove the row",
+and it was stopped. ``signoff run signoff/opu_part.toml --record -j 10`` (signoff 1.6d, 33 min) then gave::
+
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  coverage     6 of 6 items passed
+    SIGNOFF PASS opu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +16.0 ps at SS and hold +8.5 ps at FF, the same in ``func``, ``capture`` and ``bist``. Static drop is
+0.48% VDD and 0.47% VSS, and power 56.5 mW at the virus load. Mutants: 28 of 30 in the all draw and 19 of 20 in
+the control draw. Coverage by the design's own bench: lines 100.0%, branches 99.0%. The DRC deck ran on 52 of
+the die's 260 windows. runs/signoff.csv holds the record's figures. runs/opu_part_routed_route5_eco.png is the
+final database's DEF, drawn by scripts/layout_picture.py.

@@ -24,16 +24,16 @@ opu_part,bench_pass1_rate,1
 opu_part,bench_pass2_rate,1
 opu_part,bench_virus_end_ns,2331.43
 opu_part,bench_virus_start_ns,1194.88
-opu_part,cell_area_um2,10541.3
+opu_part,cell_area_um2,10544.6
 opu_part,core_area_um2,23967.3
 opu_part,die_area_um2,24654.3
 opu_part,excepted_endpoints,634
 opu_part,exceptions,13
-opu_part,hold_slack_ns,0.007674
+opu_part,hold_slack_ns,0.008529
 opu_part,multicycles,3
 opu_part,period_ns,1.111
-opu_part,power_mw,56.5197
-opu_part,setup_slack_ns,-0.000446
+opu_part,power_mw,56.5074
+opu_part,setup_slack_ns,0.016039
 opu_part,synth_cells,70884
 opu_part,timed_endpoints,67248
-opu_part,wire_length_um,351136
+opu_part,wire_length_um,350759
