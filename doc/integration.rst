@@ -233,10 +233,14 @@ flat, over both levels' flip-flops, from the clock port.
      - 214.0 / 350.9 ps
      - 138.8 / 207.1 ps
      - route-4's views, as top-8 read them
+   * - cluster skew over every sink on the current top at its tree stage, before routing (limit 100 ps)
+     - 179.0 ps
+     - 131.8 ps
+     - own checks on top-11
    * - partition skew over every sink, the four memory clock pins included (limit 80 ps, 50 ps budgeted)
-     - 70.9 ps
-     - 47.1 ps
-     - route-5
+     - 69.0 ps
+     - 45.8 ps
+     - route-5 ECO
 
 The skew at SS and the clock slew of 154.6 ps at TT (limit 60 ps) are open (see *Open misses*).
 
