@@ -739,6 +739,15 @@ measured before the clock tree and routing.
      -
      -
      - passed in 2,932 s
+   * - route-5 ECO, retry trial (stopped)
+     - opu_part
+     - ECO stage with its route in a session of its own and a retry after DRT-1231 (no contacts cleared yet); stopped by hand in the third attempt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - attempt 1 stopped in the third iteration on u_update_lane0.first_moment_back[3][78]/SI, attempt 2 on u_ingress.g_bank[0].bias_correction1[5]/SI, under the same box edge (x = 124.830 um); about 25 min an attempt, so the wires across box edges are now cleared before the route
    * - route-5 ECO, first routed (clock cells swapped)
      - opu_part
      - ECO stage with the access-point contacts cleared (c9cafe5), final, GDS, views (not a record)
@@ -766,6 +775,15 @@ measured before the clock tree and routing.
      - 6,655 at placement (estimate after 10 extra iterations)
      - not run
      - cluster skew over every sink 179.0 / 131.8 ps (SS / FF), MISSED; bist_mode 8 pins, slack 778.4 ps (model), 779.5 ps (flat); status order margin 396.9 / 470.2 ps
+   * - CI on dcd9ab8
+     - all
+     - .ci/run on a clean clone with an empty HOME (the ECO's contacts and retry, the data-path swaps, the top's capped congestion estimate), after route-5's ECO record
+     -
+     -
+     -
+     -
+     -
+     - passed in 2,993 s
 
 Records: *First synthesis and sizing*, *Partition and top placement* (with the early IR analysis), *Partition
 routing and the first sign-off run*, *Top clock tree and routing*, *Function sign-off runs*.

@@ -38,6 +38,8 @@ The RTL was frozen at commit e3f94d5; one change of the top's divider followed (
 
 ![top-9 after detailed placement, the stream stage held beside each partition on the spine side, M7 to M9 hidden](runs/opu_cluster_placed_top9.png)
 
+![top-11 after detailed placement, the current top on route-5's views, M7 to M9 hidden](runs/opu_cluster_placed_top11.png)
+
 ## Targets
 
 Each figure names its run in runs/index.rst and the commit that holds that run's flow and record. route-5 ECO is
@@ -53,7 +55,7 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup, every mode | met | partition +16.0 ps at SS (route-5 ECO's record, SIGNOFF PASS), -0.4 ps on one endpoint in route-5's record with the ECO stage skipped, +16.7 ps in route-3's and route-4's; top-8 -188.1 ps at SS, 272 endpoints, output -117.5 ps (sign-off record, detailed route with the ECO stage skipped); before it: top-8 -4.5 ps placed, -98.9 ps after the tree, -192.4 ps at global route; top-6's scratch final -1,930.8 ps (trial); earlier runs in runs/top.rst; top-9 (stream-stage RTL) -185.4 ps after detailed placement with ideal clocks, not routed; top-11 -275.5 ps at its tree stage, not routed, **open** (top) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b (flow f8ec08e); route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final and trial sign-off, f0cd9f9; top-9 placed (cone move), 43231b4 |
-| hold, every mode | met | partition +8.5 ps at FF (route-5 ECO's record), +7.7 ps in route-5's with the ECO stage skipped, +1.9 ps in route-3's and route-4's; top-8 -44.9 ps at FF, 132 endpoints, -23.8 ps at SS (sign-off record); before it: top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); top-6's scratch final -771.7 ps (trial), **open** (top) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final, f0cd9f9 |
+| hold, every mode | met | partition +8.5 ps at FF (route-5 ECO's record), +7.7 ps in route-5's with the ECO stage skipped, +1.9 ps in route-3's and route-4's; top-8 -44.9 ps at FF, 132 endpoints, -23.8 ps at SS (sign-off record); before it: top-8 -9.1 ps after the tree, -42.4 ps at global route (4,549 hold buffers); top-6's scratch final -771.7 ps (trial); top-11 -77.3 ps at its tree stage (flow's view), not routed, **open** (top) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; route-4, 2c30816; top-8 routed and recorded, 70fc66e (flow 25b8863); top-8, cfb580f; top-6 scratch final, f0cd9f9 |
 | static IR drop at the virus power | 0.8% partition, 1.6% top | partition 0.48% VDD and 0.47% VSS (route-5 ECO's record), 0.48% in route-5's, 0.48% VDD and 0.47% VSS in route-3's; top-8 4.08% VDD, 4.33% VSS (sign-off record, the partitions joined at the middles of their pin straps, map runs/opu_cluster_ir_routed_top8.png); at the partition pins, joined at the top's V6 vias (own check ir_pins): 0.74% VDD, 0.88% VSS, 0.70% and 0.74% at the top's cells (map runs/opu_cluster_ir_pins_top8.png); bump to cell at 1.25 times the virus power, partition plus top at the pins: 1.53% VDD, 1.69% VSS against 3%, the partition's own 0.60% and 0.59% against 2% (specification, Power grid); early: 2.66% VDD on top-5's placement at a vectorless 268.7 mW a partition (same pin model), **open** (tool row) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863); ir_pins on top-8, 70fc66e (script c44a2dd); ir-early on top-5, c0a809c |
 | skew, every sink | 80 ps partition, 100 ps cluster | partition 69.0 ps SS, 45.8 ps FF over 8,206 flip-flops and 4 memory clock pins (scripts/clock_skew.tcl on route-5 ECO's final), 70.9 / 47.1 ps on route-5's with the ECO stage skipped, 92.9 ps at SS on the first routed ECO that swapped clock cells; on the tree stage before the memory clocks were balanced, 118.2 ps at SS with the memories 19 to 53 ps ahead of the earliest flop; route-3's and route-4's 69.0 ps counted the flops alone; cluster 176.2 ps SS, 93.8 ps FF over every sink on top-8's final (168.2 / 85.3 ps over its 75,498 flops, the memory clock pins printed but not counted then; top-6's scratch final: 844.6 ps over the flops); top-11 at its tree stage (current top, placement parasitics, partitions flat as route-5 ECO's final): 179.0 ps SS, 131.8 ps FF over 80,933 flops and 33 memory clock pins, the memories inside the window, both ends top registers; top-9's tree look: leaf means 48 ps apart at SS, **open** (cluster) | route-5 ECO recorded, 8237477 (flow 0e0e7da); top-11, 8237477 (flow e0b1f79); route-5 recorded, 02c6d2b; memory clocks, d3e4b98; route-3, ec5c585; route-4, 542e1e4; own checks on top-8, 70fc66e (flat timing script 46cb465); top-9 placed (cone move) and tree look, 43231b4 |
 | power at the virus load | | partition 56.5 mW (route-5 ECO's record, and route-5's), 56.4 mW in route-3's; top 478.6 mW with the eight partitions (top-8's record, on route-4's partition) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
@@ -64,12 +66,12 @@ flow on views whose joins stop at the pin strip, with the tree's and global rout
 | DRC, LVS | clean | partition clean (route-5 ECO's record, route-5's and route-3's); top-8: LVS passes, DRC on 574 windows has no judged marker (526,608 markers of rules that stock blocks break too), and the router's check finds 9 shorts of one net at u_part7's west edge, **open** | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; top-8 routed and recorded, 70fc66e (flow 25b8863) |
 | fabric input / output delay | 555 / 500 ps | constrained; top-8's record: port registers within the budget against the mean clock arrival in every mode, output setup -117.5 ps on fab_out_data[191] (156 of 675 outputs), input hold -44.9 ps at FF on fab_in_data[576], **open** | CI, d244d29; top-8 routed and recorded, 70fc66e |
 | norm-to-clip latency | at most 60 cycles | 45 in route-5 ECO's and route-5's records (partition bench) and in the top bench on the stream-stage RTL (5af8360, not a record); 44 in route-3's and top-8's records | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
-| throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-5 recorded, 02c6d2b; route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
+| throughput | one element per lane per cycle | pass 1 and pass 2 at 1.0 beats a cycle (partition and top benches) | route-5 ECO recorded, 8237477; route-5 recorded, 02c6d2b; route-3 (bench in the sign-off run), ec5c585; top-8 routed and recorded, 70fc66e |
 | coverage | 90% lines and branches | partition 100.0% lines, 99.0% branches by the design's own bench (route-5 ECO's record), 100% / 100% in route-5's (837 lines, 313 branches); top 100% / 99.5% (1,382 of 1,382 lines, 580 of 583 branches, top-8's record) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; function.rst, 8cdd54c; top-8 routed and recorded, 70fc66e |
 | mutants | 26 of 30, 14 of 20 control | partition 28 / 19 in route-5 ECO's record, 27 / 17 in route-5's, 28 / 19 in route-3's (the cause of route-5's lower count is not examined); top 24 / 14 on the stream-stage RTL with the new checks (top mutants on the stream-stage RTL, 91dde62, not a record); top 23 / 14 in top-8's record (76.7%, control 70.0%), **open** (top, all draw) | route-5 ECO recorded, 8237477 (flow 0e0e7da); route-5 recorded, 02c6d2b; route-3, ec5c585; function.rst, 9164181; top again 22 / 30 (divider function runs), b03ac33; top function trial (22 / 30), 3fce8ba; fault bench probe (23 / 30), 55f9f43; top-8 routed and recorded, 70fc66e |
-| cells per partition | estimated 28,000; planned about 71,000 at one lane (specification, Sizing) | 70,884 at synthesis (66,760 without buffers and ties, sign-off); the size check passes | route-3, ec5c585 |
+| cells per partition | estimated 28,000; planned about 71,000 at one lane (specification, Sizing) | 70,884 at synthesis (66,760 without buffers and ties, sign-off); the size check passes (route-5 ECO's record, and route-3's) | route-5 ECO recorded, 8237477; route-3, ec5c585 |
 | cells, top | estimated 16,000; planned about 33,000, and 38,000 to 42,000 with the stream stage (specification, Sizing) | 42,143 at synthesis with the stream stage; 32,819 in top-8's record, where the size check passes | top-9 placed, 5af8360; top-8 routed and recorded, 70fc66e |
-| partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um, 55.7% routed | route-3, ec5c585 |
+| partition utilization | 52% | 52.3% placed on 191.4 x 128.8 um (route-3), 56.0% after route-5's ECO (the stage's report), 55.7% routed in route-3 | route-5 ECO recorded, 8237477; route-3, ec5c585 |
 
 Open beyond the table: the top's layout on the current RTL, which has reached its tree stage (top-11) with
 the spine still congested, so that its ECO, its sign-off and the judgement of its new bounds at sign-off are
